@@ -70,9 +70,11 @@
       "+test=hazards",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_transfers",
       "+test=random +seed=1",
       "+test=random +seed=2 +policy=1",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=issue_rules"
     ],
     "timescale": "1ns/1ps"
   },

@@ -83,15 +83,11 @@ budget $axi_reference 1180 {s_axi_*}
 # ready outputs runs through the synchronizers' set and reset arcs.
 set sta_preset_clear_arcs_enabled 1
 # rst_n and axi_rst_n are asynchronous inputs. Their assertion reaches the synchronizers' set and
-# reset pins and, through those arcs, the ANDs on the ready and valid outputs, so it is bounded by
-# one clk period instead of a clocked check.
+# reset pins, the third stage's D input and, through those arcs, the port enables on the ready and
+# AXI valid outputs, so it is bounded by one clk period instead of a clocked check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n axi_rst_n}]
-# The AXI ready and valid outputs are sampled on axi_clk, so their reset path gets one axi_clk period.
-set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports {rst_n axi_rst_n}] -to [get_ports -filter "direction == output" s_axi_*]
+# Only the AXI reset reaches the AXI outputs asynchronously. They are sampled on axi_clk, so that
+# path gets one axi_clk period. A core reset reaches them only through a register on axi_clk.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports axi_rst_n] -to [get_ports -filter "direction == output" s_axi_*]
 # Reset assertion is asynchronous and release is synchronized, so there is no hold relation at the pins.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
-# The core synchronizer's release reaches the AXI outputs only through an AND with the AXI
-# synchronizer's output. rst_n resets that synchronizer too, and it releases on a later axi_clk
-# edge, so the AND is still low when the core side rises. The bench's reset runs check in every
-# cycle that the AXI ready and valid outputs stay low until two axi_clk edges after release.
-set_false_path -from [get_cells u_core_reset_sync.u_second_stage] -to [get_ports -filter "direction == output" s_axi_*]

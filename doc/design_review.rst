@@ -92,8 +92,9 @@ that has not been made yet.
        ``axi_clk_en`` low an AXI reset never reaches the outputs.
      - medium
      - The ready outputs and the AXI valid outputs are ANDed with the
-       asynchronously asserted synchronizer outputs of their domain and of
-       the core, and those paths are bounded by ``set_max_delay``.
+       asynchronously asserted port enable of their own domain's
+       synchronizer, and those paths are bounded by ``set_max_delay``. A
+       core reset reaches the AXI port only at ``axi_clk`` edges (DR-22).
      - bench ``test=reset_core`` and ``test=reset_axi``
    * - DR-10
      - A dispatch completes at edge 1, the idle mask still shows the slot
@@ -120,8 +121,8 @@ that has not been made yet.
        beats.
      - high
      - FPU and EM queues of 12 beats. A message queue of 8 beats, with
-       longer responses illegal. A send without a response reserves
-       nothing.
+       longer responses illegal. Sends reserve no queue room, because the
+       return bus has credits (DR-18).
      - bench ``test=threads`` (eight-beat response, nine-beat response illegal); ``test=workload``
    * - DR-13
      - A read-modify-write reads r10 in cycle t, a read of r4 granted in t
@@ -155,3 +156,115 @@ that has not been made yet.
      - The die is re-estimated at about 200 x 280 um, with 12 um channels
        and column C's bank logic in the east strip.
      - ``make check-floorplan`` on run r3
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements, again by working
+cases through it cycle by cycle, found the cases below. Nothing was run for
+the reading itself. Each case was then turned into a directed test or check
+and run on the design as it stood: cases DR-18, DR-21 and DR-22 failed and
+were fixed, and the others passed unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Covered by
+   * - DR-17
+     - A taken branch of thread 0 is granted in cycle 0, and in cycle 1 an
+       FPU instruction that writes r10 is the head. No listed ready term
+       covers a granted branch, so it and, while ``branch_ready`` stays low,
+       further wrong-path instructions and sends would issue before the
+       handshake flushes the buffer. Instructions behind an end-of-thread
+       send would stay eligible while the thread drains in the same way.
+     - high
+     - Already in the design. The branch grant sets a registered
+       branch-pending bit that keeps the thread's issue enable low up to and
+       including the transfer cycle. The grant of an end-of-thread send
+       empties the buffer, marks the thread ending and drops every word that
+       returns later. The missing ready term is now listed in the interface
+       specification.
+     - bench ``test=issue_rules`` (a legal word behind each of 36 branches
+       and 9 ends of thread, ``branch_ready`` held low for up to 40 cycles)
+   * - DR-18
+     - Each send reserves its response beats in the 8-beat message queue at
+       the grant. An eight-beat load at the head of the oldest thread needs
+       no reservation live at all, while one-beat loads of five younger
+       threads always keep one live, so it waits until they run out (5,786
+       cycles in the directed run). At most 8 responses are ever in flight,
+       against 96 tokens.
+     - high
+     - Credits on the message return bus. The new output ``msg_credit``
+       pulses once for each beat that leaves the queue, the fabric starts
+       with ``MSG_QUEUE_DEPTH`` credits after reset and sends a beat only
+       with a credit, and a send reserves nothing. Responses of 9 to 15
+       beats stay illegal, so the instruction format is unchanged.
+     - bench ``test=issue_rules`` (the long load issues 4 cycles after its
+       token, 79 responses in flight); every run holds the fabric to its
+       credits
+   * - DR-19
+     - A partial write's read delays thread 0's operand reads by one cycle.
+       Its beats then reach the FPU read chain in the cycles that thread 1,
+       granted on the original schedule, also drives, and one 512-bit beat
+       is corrupted.
+     - high
+     - None needed. Operand reads never wait for a write. A
+       read-modify-write read starts only in a cycle in which the thread's
+       sequencer reads nothing, and the thread gets no grant in that cycle
+       (DR-13), so every beat keeps its planned cycle.
+     - bench ``test=issue_rules`` (partial results into both memories of
+       three threads, two of them sharing the FPU chain, each beat checked
+       in its cycle); ``test=hazards``
+   * - DR-20
+     - The front end holds the program counter. A request taken before the
+       branch handshake is answered after it with the target word, and the
+       front end advances, so the block discards that answer by count and
+       starts at the second target word without any error. A testbench
+       front end that answers old requests from the old path cannot show
+       it.
+     - high
+     - The interface specification requires one answer for each request
+       taken up to and including the transfer cycle, which is discarded
+       whatever it holds and does not advance the target stream, and the
+       target word for the first request taken later. The design's discard
+       count already follows it.
+     - bench ``test=issue_rules`` (old requests answered with words from
+       the target on and with random words, some taken in the transfer
+       cycle)
+   * - DR-21
+     - ``axi_rst_n`` falls just before an ``axi_clk`` edge while a write
+       waits for the configuration registers. The synchronizer output,
+       asserted at once, reaches the synchronous resets of the slave's
+       registers at different times, so the request can be kept while its
+       address or data bits are lost, and the master's own outputs fall at
+       the same moment. The core applies a partial write that no reset
+       clears. The same race exists on every synchronous reset of the core.
+     - high
+     - The synchronizers add two plain stages, so the logic reset rises
+       and falls only at clock edges. The asynchronous output is used only
+       to mask ports. The slave passes a write to its register at the third
+       ``axi_clk`` edge after the transfer and drops it if the logic reset
+       has arrived by then, so an interrupted write lands whole or not at
+       all.
+     - own four-state reset run (logic resets change only at clock edges,
+       pins falling between edges); bench ``test=reset_transfers`` (AXI
+       reset at each phase of a write)
+   * - DR-22
+     - The slave drives ``bvalid`` with ``bready`` low, and ``rst_n`` falls
+       alone. The mask on the AXI valid outputs withdraws ``bvalid`` before
+       its handshake, the master's later ``bready`` retires the response
+       behind the mask, and the master waits for ever. ``rvalid`` fails the
+       same way.
+     - high
+     - The AXI slave is reset only by ``axi_rst_n``. A core reset closes
+       the AXI ready outputs at ``axi_clk`` edges, leaves waiting responses
+       on the port, and the configuration registers reset two ``clk`` cycles
+       after the core, so a write already taken lands or is answered
+       SLVERR.
+     - bench ``test=reset_transfers`` (responses held through a core
+       reset, core reset at each phase of a write) and ``test=reset_core``

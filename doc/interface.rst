@@ -25,7 +25,8 @@ Name                 Value   Meaning
 ``OP_CREDITS``       12      beats of credit on each operand bus at reset
 ``FPU_QUEUE_DEPTH``  12      FPU writeback beats held inside the block
 ``EM_QUEUE_DEPTH``   12      EM writeback beats held inside the block
-``MSG_QUEUE_DEPTH``  8       message return beats held inside the block
+``MSG_QUEUE_DEPTH``  8       message return beats held inside the block, and
+                             the fabric's message credits after reset
 ``SCAN_CHAINS``      16      scan chains
 ==================== ======= ==================================================
 
@@ -110,6 +111,7 @@ Port                    Dir   Width  Description
 ``msg_reg``             in    7      register number
 ``msg_be``              in    32     byte enables
 ``msg_last``            in    1      last beat of the response
+``msg_credit``          out   1      one pulse for each message beat slot freed
 ======================= ===== ====== ==========================================
 
 North edge
@@ -306,11 +308,12 @@ cycle of the transfer, and must not dispatch twice to one slot in two
 consecutive cycles. ``dispatch_ready`` is low while an earlier payload still
 waits for its r0 write.
 
-A thread ends when its end-of-thread send has issued and all of its results,
-message responses and outstanding fetch words have returned and been written
-or discarded. Its idle bit then rises, and the slot can be dispatched again in
-the next cycle. Fetch words already in the buffer behind the end-of-thread send
-are discarded.
+A thread issues nothing after the grant of its end-of-thread send. It ends
+when that send has issued and all of its results, message responses and
+outstanding fetch words have returned and been written or discarded. Its idle
+bit then rises, and the slot can be dispatched again in the next cycle. Fetch
+words in the buffer behind the end-of-thread send, and words that return
+after its grant, are discarded.
 
 Fetch
 ~~~~~
@@ -335,14 +338,24 @@ full instructions plus the words discarded must not exceed 1,000.
 Branches
 ~~~~~~~~
 
-A branch is issued to the branch port register when that register is empty;
-``branch_valid`` then stays high until ``branch_ready`` takes it. The thread
-issues nothing more until the transfer. In the cycle of the transfer the
-thread's instruction buffer is emptied, and the words of every fetch request
-taken up to and including that cycle are discarded as they return. Fetching
-then restarts. The front end applies the branch before it answers any request
-taken after the transfer. A second thread's branch waits while the register is
-full.
+A branch is issued to the branch port register when that register is empty,
+and ``branch_valid`` then stays high until ``branch_ready`` takes it. From the
+cycle of the grant up to and including the cycle of the transfer the thread
+issues nothing, whatever lies behind the branch in its buffer and however long
+``branch_ready`` stays low. In the cycle of the transfer the thread's
+instruction buffer is emptied, and fetching then restarts. A second thread's
+branch waits while the register is full.
+
+Every fetch request of the thread taken up to and including the transfer
+cycle still gets its one answer, and the block discards it. Such an answer may
+carry any word (from the old path, from the target or neither), and it does
+not advance the target stream. The front end applies the branch before it
+answers any request taken after the transfer, and the first of those requests
+returns the word at the target, the next one the word after it, and so on.
+For example, request R1 is taken in cycle 10, the branch transfer is in cycle
+12 and request R2 is taken in cycle 14. R1's answer is discarded whatever it
+holds, including when the front end has already redirected and answers it with
+the target word, and R2 must return the word at the target.
 
 Issue
 -----
@@ -357,14 +370,18 @@ is ready when all of these hold:
 * its wait token, if any, is free,
 * for a send with a response, its token is free,
 * the pipe has credit for all of the instruction's beats,
-* the return queue of the pipe has room for all of its result beats (FPU and
-  EM: one per destination register; send: ``rsp_len``),
+* for FPU and EM, the return queue of the pipe has room for one beat per
+  destination register (a send reserves nothing, see Writebacks and message
+  returns),
 * the reads of the pipe's previous instruction end in this cycle or earlier
   (see Operand beats),
 * the reads of the thread's previous instruction end in this cycle or
   earlier,
 * for a branch, the branch port register is empty,
-* the thread's r0 write is done, the thread is not halted and not ending, and
+* no branch of the thread has been granted and is still waiting for its
+  transfer (see Branches),
+* the thread's r0 write is done, the thread is not halted and not ending (from
+  the grant of its end-of-thread send on), and
   no write of the thread at the head of a return queue (or in the r0 buffer)
   has waited four cycles or more for its macro. Beats behind a queue's head
   wait for the head, so a result can stay in flight for tens of cycles when
@@ -491,10 +508,22 @@ leaves three to spare.
 Writebacks and message returns
 ------------------------------
 
-The three return buses have no backpressure. Each beat is written into a
-return queue (FPU and EM: 12 beats, message: 8 beats) and from there into the
-GRF. Room is reserved at issue, so a neighbour that returns exactly the beats
-stated here can never overflow a queue.
+Each return beat is written into a return queue (FPU and EM: 12 beats,
+message: 8 beats) and from there into the GRF. The FPU and EM return buses
+have no backpressure. Room on their queues is reserved at issue, so a
+neighbour that returns exactly the beats stated here can never overflow them.
+
+The message return bus is flow-controlled by credits instead. After reset the
+fabric holds ``MSG_QUEUE_DEPTH`` credits. It sends a beat only while it holds
+a credit and spends one credit on each beat. The block pulses ``msg_credit``
+for one cycle each time a beat leaves the message return queue for the GRF,
+one pulse per beat, and a credit returned in cycle c can carry a beat in
+cycle c + 1. A send reserves nothing at issue, so the responses in flight are
+bounded only by the tokens (``TOKENS`` per thread), and a response longer than
+the queue simply waits for credits. For example, a thread with an eight-beat
+response at its head issues it while other threads keep many one-beat
+responses in flight. Responses of 9 to 15 beats stay illegal, so that the
+response length keeps the range of the payload length.
 
 * An FPU or EM result returns exactly one beat for each register of its
   destination span, with that thread, the register and its tag, and
@@ -537,6 +566,9 @@ two threads' branches                            the second waits for the
                                                  branch port register
 fetch word returning in the branch transfer      discarded, because its request
 cycle                                            was taken before the transfer
+fetch request taken in the branch transfer cycle its answer is discarded, and
+                                                 the next request taken returns
+                                                 the target word
 last response beat and an instruction waiting    the instruction issues in the
 for its token                                    cycle after the write at the
                                                  earliest
@@ -551,6 +583,8 @@ error clear and a new error of the same thread   the new error wins
 in one cycle
 AXI write and read of one register taken at one  the read returns the value
 ``axi_clk`` edge                                 before the write
+AXI write reaching its register while a core     refused: nothing changes, and
+reset holds the configuration registers          the answer is SLVERR
 ================================================ ==============================
 
 Registers
@@ -559,8 +593,8 @@ Registers
 The AXI4-Lite port gives access to these 32-bit registers. The address is a
 byte address, and bits 1:0 are ignored. Byte strobes apply to writes. A read
 of an unmapped address returns zero with SLVERR, and a write to an unmapped or
-read-only address changes nothing and returns SLVERR. Every other access
-returns OKAY.
+read-only address changes nothing and returns SLVERR. So does a write that a
+core reset refuses (see AXI4-Lite behaviour). Every other access returns OKAY.
 
 ========== ============ ===== ============= ===================================
 Address    Name         Type  Reset         Fields
@@ -591,15 +625,38 @@ AXI4-Lite behaviour
 The slave takes a write when both ``awvalid`` and ``wvalid`` are high, with
 ``awready`` and ``wready`` high together, and answers on the B channel. It
 takes a read when ``arvalid`` is high and answers on the R channel. It holds
-one write and one read response at a time, and its ready outputs are low while
-a response waits. The register takes the write at the ``axi_clk`` edge after
-the transfer, where ``bvalid`` rises, and a core-domain effect (HALT, POLICY,
-ERROR clear) is seen from the ``clk`` cycle that begins at that edge. A read
-address is taken at one ``axi_clk`` edge and its data is captured at the
-next, where ``rvalid`` rises. Each transfer therefore takes at least three
-``axi_clk`` cycles from its request to the next ready. A write taken just
-before an AXI reset still reaches its register at the next edge, but its
-response is lost with the reset.
+one write and one read at a time, and its ready outputs are low from the
+transfer until the response has been taken. The register takes the write at
+the third ``axi_clk`` edge after the transfer, where ``bvalid`` rises, and a
+core-domain effect (HALT, POLICY, ERROR clear) is seen from the ``clk`` cycle
+that begins at that edge. A read address is taken at one ``axi_clk`` edge and
+its data is captured at the next, where ``rvalid`` rises. A write therefore
+takes at least five ``axi_clk`` cycles from its request to the next ready, and
+a read three.
+
+``axi_rst_n`` is the reset of the AXI4-Lite link, and the master must be reset
+with it, as the AXI protocol requires of ARESETn. An AXI reset abandons a
+transfer in progress without a response. A write taken before it lands whole
+at its third edge if the slave's logic reset has not arrived by then, and
+otherwise not at all. The logic reset arrives at the second ``axi_clk`` edge
+after the pin falls (the third if the pin falls close to an edge). For
+example, a write taken at edge 0 is lost if the pin falls before edge 1 and
+lands if it falls after edge 1. A pin that falls close to edge 1 can give
+either, but never part of the write. The configuration registers are not
+reset by ``axi_rst_n``.
+
+A core reset alone does not reset the master, so the slave keeps running and
+answers every transfer it has taken. Its ready outputs are low from the first
+``axi_clk`` edge after the core logic enters reset to the first ``axi_clk``
+edge after the core logic leaves it, and like every AXI output they change only
+at ``axi_clk`` edges. A response that waits when the reset arrives stays on the
+port until the master takes it. The configuration registers enter and leave
+reset two ``clk`` cycles after the rest of the core. A write that reaches its
+register while they are in reset changes nothing and is answered SLVERR. When
+``rst_n`` stays low for at least two ``clk`` cycles, these are exactly the
+writes taken at the last two ``axi_clk`` edges before the ready outputs fall,
+and every earlier write lands before the registers reset. A read returns the
+register values at its capture edge.
 
 Clocking
 --------
@@ -622,26 +679,31 @@ Resets
 =============== ============================================================
 Reset           Effect
 =============== ============================================================
-``rst_n`` low   the whole block resets, the AXI4-Lite slave included: every
-                thread slot becomes idle, results, responses and fetch words
-                in flight are forgotten, credits return to ``OP_CREDITS``,
-                registers take their reset values. No port takes a transfer:
-                ``fetch_ready``, ``dispatch_ready`` and the AXI ready outputs
-                are low, and return beats are dropped. The neighbours and
-                the front end are reset with the block.
+``rst_n`` low   the block resets, except the AXI4-Lite slave: every thread
+                slot becomes idle, results, responses and fetch words in
+                flight are forgotten, credits return to ``OP_CREDITS``
+                (the fabric's message credits to ``MSG_QUEUE_DEPTH``),
+                registers take their reset values. ``fetch_ready`` and
+                ``dispatch_ready`` are low, return beats are dropped, and
+                the AXI port takes no new transfer but answers those it has
+                taken (see AXI4-Lite behaviour). The neighbours and the
+                front end are reset with the block.
 ``axi_rst_n``   the AXI4-Lite slave alone resets: a transfer in progress is
 low             abandoned without a response, and the AXI ready and valid
                 outputs are low. Registers, threads and every other port
                 keep working.
 =============== ============================================================
 
-Both resets are asserted asynchronously and released on the clock of their
-domain, two edges after the pin rises. ``rst_n`` takes effect at the ports as
-soon as it falls: the ready outputs and the AXI valid outputs fall with it,
-before any clock edge, and also while ``axi_clk`` is stopped. In the first
+Both resets are asserted asynchronously. The logic of a domain enters reset
+at the second edge of its clock after the pin falls (the third if the pin
+falls close to an edge), so its registers take their reset values at the edge
+after that, and it leaves reset at the fourth edge after the pin rises. The
+ready outputs of the domain, and for ``axi_rst_n`` also the AXI valid
+outputs, fall as soon as the pin falls, before any clock edge and also while
+the clock is stopped, and rise when the logic leaves reset. Every other
+output takes its reset value with the register that drives it. In the first
 cycle after a release every port of the released domain is ready as in normal
-operation. The AXI port releases on ``axi_clk``, so when both resets rise
-together it is ready one ``axi_clk`` cycle after the core ports.
+operation.
 
 Scan
 ----

@@ -211,17 +211,29 @@ on M4, 218 ps read in its typical Liberty). Register r lives in the even macro
 when r is even and the odd macro otherwise, at address r / 2 (bits 6:1). A
 macro does one read or one write a cycle and has no write mask.
 
-Three return buses have no backpressure, so each lands in a return queue: 12
-beats for the FPU, 12 for the EM and 8 for message returns. The dispatch
-payload waits in a one-entry r0 buffer. A grant reserves room for all of its
-result beats on its queue (one per destination register for FPU and EM, and
-``rsp_len`` beats for a send) and waits while the reservations would exceed
-the depth. One beat of reservation is released whenever the queue writes a
-beat into a macro. This reservation is the only bound on what can arrive. The
-EM round trip from grant to write is about 16 to 17 cycles, so at one EM
-instruction every two cycles about nine beats stay reserved, which the 12
-beats cover. A response longer than 8 beats is an illegal instruction, and a
-send with no response reserves nothing.
+Each return bus lands in a return queue: 12 beats for the FPU, 12 for the EM
+and 8 for message returns. The dispatch payload waits in a one-entry r0
+buffer. The FPU and EM buses have no backpressure, so an FPU or EM grant
+reserves room for one beat per destination register on its queue and waits
+while the reservations would exceed the depth. One beat of reservation is
+released whenever the queue writes a beat into a macro, and this reservation
+is the only bound on what can arrive. The EM round trip from grant to write is
+about 16 to 17 cycles, so at one EM instruction every two cycles about nine
+beats stay reserved, which the 12 beats cover.
+
+The message return bus carries credits instead (DR-18). Reserving response
+beats at the grant would let one-beat loads of younger threads keep an
+eight-beat load of the oldest thread waiting for ever, since its grant needs
+all eight beats free at once, and it would cap the whole block at eight
+responses in flight against 96 tokens. The fabric therefore starts with 8
+credits after reset and sends a beat only with a credit, and we return one
+with a registered pulse on ``msg_credit`` when a beat leaves the queue for the
+GRF. A send reserves nothing, and the tokens bound the responses in flight.
+The loop from a beat at our port to the next beat that its credit carries is
+about five cycles (port register, queue entry, planned write, write and pop,
+the registered pulse), so 8 credits keep the bus at one beat a cycle while the
+writes keep up. A response longer than 8 beats stays illegal, although the
+queue no longer needs that, so that the instruction format is unchanged.
 
 Writes are planned one cycle ahead into registers. Each macro gets at most one
 write source per cycle, with rotating priority among the four sources (the
@@ -242,8 +254,11 @@ read may use that macro then. An RMW read therefore starts only in a cycle in
 which the thread's sequencer reads nothing, and the thread gets no grant in
 that cycle (``rmw_hold``). A sequencer that reads nothing in t has no reads
 left, and a grant in t would have started new ones in t + 1, so the write in
-t + 1 cannot meet an operand read. For example, the FPU queue head holds a
-beat for r10 of thread 2 with the byte enables ``0x0000FFFF``:
+t + 1 cannot meet an operand read. Operand reads never wait for a write, so
+every beat keeps the cycle that the issue side planned for it on the read
+chain, and the read-busy counters still keep two threads off one chain
+(DR-19). For example, the FPU queue head holds a beat for r10 of thread 2
+with the byte enables ``0x0000FFFF``:
 
 ======= =======================================================================
 Cycle   What happens
@@ -305,15 +320,23 @@ uses 500 words per 1,000 cycles for its FPU and EM instructions, which leaves
 
 Fetch requests rotate among the threads that have room in their buffers,
 counting the words that have been requested and not yet returned. A branch
-goes to the branch port register when that register is empty, and the thread
-issues nothing more until the front end takes it. The flush, the discard
-count and the fetch restart are all taken at that handshake and not at the
-grant, because the front end may hold ``branch_ready`` low for several cycles
-(DR-6). All words requested up to and including the handshake cycle are
-discarded as they return.
+goes to the branch port register when that register is empty. The grant sets
+a registered branch-pending bit of the thread, which keeps its issue enable
+low up to and including the handshake cycle, so the word fetched behind the
+branch never issues however long the front end waits (DR-17). The flush, the
+discard count and the fetch restart are all taken at that handshake and not
+at the grant, because the front end may hold ``branch_ready`` low for several
+cycles (DR-6). All words requested up to and including the handshake cycle are
+discarded as they return. The block counts them and does not look at them, so
+the interface specification requires the front end to give each of those
+requests one answer that does not advance the target stream, and to answer
+the first later request with the target word (DR-20).
 
-A thread ends when its end-of-thread send has issued and all its in-flight
-entries, tokens, queued writes and outstanding fetch words have drained. Only
+The grant of an end-of-thread send empties the buffer at once and marks the
+thread as ending, which drops every word that returns later and keeps the
+issue enable low (DR-17). A thread ends when its end-of-thread send has issued
+and all its in-flight entries, tokens, queued writes and outstanding fetch
+words have drained. Only
 then does its idle bit return, because a fetch word that is still owed would
 otherwise become the first instruction of the next thread in that slot (DR-5).
 A new thread's idle bit falls at the edge that completes its dispatch, and
@@ -372,35 +395,65 @@ the AXI gate included, follows ``scan_en``, so all registers shift on
 Resets
 ------
 
-Each clock domain has a reset synchronizer (``tcu_reset_sync``), which
-asserts asynchronously and releases two edges of its clock after its input
-rises. The synchronizer stages are the only registers with an asynchronous
-reset. Everything behind them resets synchronously, because the scan flop
-(``SDFHx1``) has no reset pin. A register with a reset sits on a free clock,
-or the enable of its clock gate includes the reset, since a gated register
-would otherwise keep its power-up value through reset (DR-8). In test mode
-the synchronizer outputs are held inactive so that shifting resets nothing.
+Each clock domain has a reset synchronizer (``tcu_reset_sync``) with two
+outputs. Its first two stages are set and cleared by the pin, so their output
+rises as soon as the pin falls and falls at the second clock edge after the
+pin rises. Two plain stages sample that output and give the logic reset,
+which therefore changes only at clock edges: it rises at the second edge after
+the pin falls (the third, when the first sample goes metastable) and falls at
+the fourth edge after the pin rises. The logic reset must not be taken from
+the first two stages, because a reset that falls between edges reaches the
+synchronous resets of thousands of registers at different times, and some of
+them would take their reset value at an edge and some not. The second output
+is the port enable, low while either the first two stages or the logic reset
+are active. It masks the ready outputs as soon as the pin falls and opens them
+only when the logic has left reset. The first two stages are the only
+registers with an asynchronous reset, and the four stages the only ones
+outside the scan chains. Everything behind them resets synchronously, because the scan flop (``SDFHx1``) has no reset pin. A
+register with a reset sits on a free clock, or the enable of its clock gate
+includes the reset, since a gated register would otherwise keep its power-up
+value through reset (DR-8). In test mode both outputs are held inactive so
+that shifting resets nothing.
 
-``rst_n`` resets the whole block. It reaches the core synchronizer directly
-and the AXI synchronizer through an AND with ``axi_rst_n``. While it is low,
-every thread slot becomes idle, results, responses and fetch words in flight
-are forgotten, credits return to ``OP_CREDITS``, configuration registers take
-their reset values and return beats are dropped. The neighbours and the front
-end reset with us, since a core reset is applied to the whole EU.
+``rst_n`` resets the core. While its logic reset is active, every thread slot
+becomes idle, results, responses and fetch words in flight are forgotten,
+credits return to ``OP_CREDITS``, the configuration registers take their reset
+values and return beats are dropped. The neighbours and the front end reset
+with us, since a core reset is applied to the whole EU, so the core ports can
+be masked asynchronously. The core's valid outputs fall with the registers
+that drive them, at the third edge after the pin falls.
 
-``axi_rst_n`` alone resets only the AXI4-Lite slave. A transfer in progress is
-abandoned without a response. The configuration registers live in the core
-domain and reset with ``rst_n`` only, so POLICY, HALT and ERROR keep their
-values and the threads keep running.
+The AXI master is not part of the EU and is not reset by ``rst_n``, so the
+AXI slave has only ``axi_rst_n`` on its synchronizer and keeps running through
+a core reset. An output that the master samples must not change between
+``axi_clk`` edges while the master runs, so a core reset closes the AXI port
+through a register on ``axi_clk`` that copies the core's logic reset. A write
+that the slave took before that register rose still goes to the
+configuration registers, and it must either land before they reset or be
+refused. The configuration registers therefore reset two ``clk`` cycles after
+the core logic, which makes their reset at every ``axi_clk`` edge equal to the
+slave's copy. A write then lands or is refused with SLVERR as a whole, and a
+waiting response stays on the port until the master takes it, as AXI
+requires.
+
+``axi_rst_n`` alone resets only the AXI4-Lite slave. It is the reset of the
+link, so the master is reset with it, and a transfer in progress is abandoned
+without a response. The master's own outputs fall asynchronously with it, so a
+write taken at an edge near the fall may hold a mixture of old and new address
+and data bits. The slave therefore passes a write to the register only at the
+third ``axi_clk`` edge after its transfer, by which time the logic reset has
+arrived for any pin that fell before or during that edge, and drops it if the
+logic is in reset by then. The configuration registers live in the
+core domain and reset with ``rst_n`` only, so POLICY, HALT and ERROR keep
+their values and the threads keep running.
 
 A registered ready output would lag a reset that falls between two clock
-edges, and with ``axi_clk`` stopped it would not fall at all (DR-9). The ready
-outputs and the AXI valid outputs are therefore ANDed with the asynchronously
-asserted outputs of the synchronizers of their domain and of the core.
-These paths are bounded with ``set_max_delay``. The AXI synchronizer is
-clocked by ``axi_clk``, so the slave's registers see two ``axi_clk`` edges
-in reset before the release, even after a core reset during which
-``axi_clk`` was stopped.
+edges, and with the clock stopped it would not fall at all (DR-9). The core's
+ready outputs and the AXI ready and valid outputs are therefore ANDed with the
+port enable of their own synchronizer. These paths are bounded with
+``set_max_delay``. The AXI synchronizer is clocked by ``axi_clk``, so the
+slave's registers see ``axi_clk`` edges in reset before the release, even
+after a reset during which ``axi_clk`` was stopped.
 
 Modes
 -----
@@ -502,7 +555,7 @@ east        ``fpu_op_``, ``fpu_wb_``                   881     north half below
                                                                M4 and M6
 east        ``em_op_``, ``em_wb_``                     881     south half, M4
                                                                and M6
-south       ``send_``, ``msg_``                        634     south band, M5
+south       ``send_``, ``msg_``                        635     south band, M5
 north       ``branch_``, ``s_axi_``, ``axi_clk_en``,   241     north band, M5
             ``axi_rst_n``
 north       ``clk``, ``rst_n``, ``scan_clk``,          37      north band, M5

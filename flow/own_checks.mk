@@ -11,6 +11,8 @@ xcheck:
 
 # The patched copy must fail, and on dispatch_idle, the port behind the register it breaks.
 XCHECK_BAD := build/own/xcheck_no_reset
+# A logic reset asserted straight from the pin must fail the clock-edge check.
+XCHECK_ASYNC := build/own/xcheck_async_reset
 
 test-xcheck:
 	rm -rf $(XCHECK_BAD)
@@ -20,6 +22,14 @@ test-xcheck:
 	! scripts/reset_xcheck.sh $(XCHECK_BAD) $(XCHECK_BAD)/run
 	grep -q "^XCHECK unknown dispatch_idle " $(XCHECK_BAD)/run/xcheck.log || { echo "xcheck missed the idle bit without reset"; exit 1; }
 	@echo "xcheck rejects the RTL without the idle reset"
+	rm -rf $(XCHECK_ASYNC)
+	mkdir -p $(XCHECK_ASYNC)
+	cp -r rtl sim $(XCHECK_ASYNC)/
+	patch -s -p1 -d $(XCHECK_ASYNC) < tests/cases/xcheck_async_logic_reset.patch
+	! scripts/reset_xcheck.sh $(XCHECK_ASYNC) $(XCHECK_ASYNC)/run
+	grep -q "^XCHECK FAIL: [0-9]* of [0-9]* logic reset changes between clock edges" $(XCHECK_ASYNC)/run/xcheck.log || \
+	    { echo "xcheck missed a logic reset asserted between clock edges"; exit 1; }
+	@echo "xcheck rejects the RTL whose logic reset is asserted asynchronously"
 
 # GDS layers above M7
 

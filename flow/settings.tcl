@@ -72,7 +72,7 @@ set pin_groups {
     east  {0.51 1.00} {M4 M6} {fpu_op_credit fpu_op_valid fpu_op_ctrl* fpu_op_data*
                                fpu_wb_data* fpu_wb_be* fpu_wb_reg* fpu_wb_thread* fpu_wb_tag* fpu_wb_last fpu_wb_valid}
     south {0.03 0.49} {M5} {send_data* send_desc* send_thread* send_token* send_last send_valid send_credit}
-    south {0.51 0.97} {M5} {msg_data* msg_be* msg_reg* msg_token* msg_thread* msg_last msg_valid}
+    south {0.51 0.97} {M5} {msg_data* msg_be* msg_reg* msg_token* msg_thread* msg_last msg_valid msg_credit}
     north {0.02 0.44} {M5} {branch_inst* branch_thread* branch_valid branch_ready}
     north {0.44 0.56} {M5} {scan_clk test_mode scan_en rst_n clk axi_rst_n axi_clk_en}
     north {0.56 1.00} {M5} {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}

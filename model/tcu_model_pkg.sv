@@ -17,6 +17,15 @@ package tcu_model_pkg;
   localparam int MAX_MSG_LEN = 8;
   localparam int MAX_RSP_LEN = 8;
 
+  // Resets, in edges of the domain's clock after the pin falls or rises. The logic reset can also
+  // arrive one edge later than RESET_ASSERT_EDGES when the pin falls close to an edge.
+  localparam int RESET_ASSERT_EDGES = 2;
+  localparam int RESET_RELEASE_EDGES = 4;
+  // The configuration registers reset this many clk cycles after the core logic.
+  localparam int CONFIG_RESET_DELAY = 2;
+  // An AXI write reaches its register and raises bvalid this many axi_clk edges after its transfer.
+  localparam int AXI_WRITE_EDGES = 3;
+
   typedef logic [255:0] grf_reg_t;
 
   // Field helpers
@@ -245,13 +254,19 @@ package tcu_model_pkg;
       return r;
     endfunction
 
-    // Return queue beats reserved at issue
+    // Beats that come back for it: one per destination register, or the response
     function int result_beats();
       if (is_alu())
         return dst_regs();
       if (pipe == PIPE_SEND)
         return rsp_len;
       return 0;
+    endfunction
+
+    // Return queue beats reserved at issue. A response needs none, because the fabric holds its beats
+    // until the message return queue has room.
+    function int reserved_beats();
+      return is_alu() ? dst_regs() : 0;
     endfunction
 
     // Byte spans read and written, for the scoreboard
@@ -508,6 +523,16 @@ package tcu_model_pkg;
 
   // Credits: a pulse in cycle c counts for an issue in cycle c + 2
   localparam int CREDIT_TO_ISSUE = 2;
+  // Fetch answers around a branch of the thread. A request taken up to and including the transfer cycle
+  // gets one answer, which the block discards whatever it holds, and which does not advance the target
+  // stream. The first request taken later gets the word at the target.
+  function automatic bit fetch_answer_live(int taken_cycle, int transfer_cycle);
+    return taken_cycle > transfer_cycle;
+  endfunction
+
+  // Message return credits of the fabric after a core reset. A msg_credit pulse in cycle c can carry a
+  // beat in cycle c + 1.
+  localparam int MSG_CREDITS = MSG_QUEUE_DEPTH;
   // A beat is in the port register three cycles after its last read, and reads start the cycle after issue
   localparam int READ_TO_PORT = 3;
   // A dependent instruction issues in the cycle after the write at the earliest, and the write is at least

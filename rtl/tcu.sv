@@ -71,6 +71,7 @@ module tcu
   input  logic [6:0]   msg_reg,
   input  logic [31:0]  msg_be,
   input  logic         msg_last,
+  output logic         msg_credit,
 
   // north: branch
   output logic         branch_valid,
@@ -101,10 +102,12 @@ module tcu
 
   logic core_clk;
   logic core_rst_n;
+  logic core_port_enable;
   logic rst;
   logic axi_clk;
   logic axi_phase;
   logic axi_side_rst_n;
+  logic axi_port_enable;
   logic axi_rst;
 
   // clock root
@@ -117,10 +120,11 @@ module tcu
 
   // resets
   tcu_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .port_enable (core_port_enable)
   );
 
   assign rst = ~core_rst_n;
@@ -134,12 +138,14 @@ module tcu
     .axi_phase  (axi_phase)
   );
 
-  // A core reset also resets the AXI slave, so its synchronizer sees both pins.
+  // The AXI master is not reset with the core, so the slave keeps its own reset and answers
+  // through a core reset.
   tcu_reset_sync u_axi_reset_sync (
-    .clk       (axi_clk),
-    .rst_n_in  (axi_rst_n & rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (axi_side_rst_n)
+    .clk         (axi_clk),
+    .rst_n_in    (axi_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (axi_side_rst_n),
+    .port_enable (axi_port_enable)
   );
 
   assign axi_rst = ~axi_side_rst_n;
@@ -162,7 +168,8 @@ module tcu
   tcu_axi_slave u_axi_slave (
     .clk           (axi_clk),
     .rst           (axi_rst),
-    .port_enable   (axi_side_rst_n & core_rst_n),
+    .port_enable   (axi_port_enable),
+    .core_reset    (rst),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -221,7 +228,7 @@ module tcu
   logic [NUM_THREADS-1:0][TOKENS-1:0]   token_free;
   logic [NUM_THREADS-1:0]               r0_done;
   logic                                 r0_buffer_full;
-  logic [2:0]                           queue_pop;
+  logic [1:0]                           queue_pop;
   logic [NUM_THREADS-1:0]               write_stall;
   logic [NUM_THREADS-1:0]               rmw_hold;
 
@@ -266,9 +273,9 @@ module tcu
     .status               (thread_status)
   );
 
-  // No transfer completes between the reset pin falling and the first edge in reset.
-  assign fetch_ready    = fetch_ready_q & core_rst_n;
-  assign dispatch_ready = dispatch_ready_q & core_rst_n;
+  // No transfer completes between the reset pin falling and the logic reset.
+  assign fetch_ready    = fetch_ready_q & core_port_enable;
+  assign dispatch_ready = dispatch_ready_q & core_port_enable;
 
   // data side
   logic [NUM_THREADS-1:0]                  rd_even;
@@ -339,6 +346,7 @@ module tcu
     .msg_reg              (msg_reg),
     .msg_be               (msg_be),
     .msg_last             (msg_last),
+    .msg_credit           (msg_credit),
     .rd_even              (rd_even),
     .rd_even_addr         (rd_even_addr),
     .rd_odd               (rd_odd),

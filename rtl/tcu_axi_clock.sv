@@ -22,7 +22,8 @@ module tcu_axi_clock (
   assign axi_phase = enable_q & ~last_phase;
 
   // In reset the guard copies the registered pin. That still never passes two edges in a row,
-  // keeps axi_clk running for the AXI reset synchronizer, and settles from any power-up state.
+  // keeps axi_clk running through a core reset for the AXI slave and its synchronizer, and
+  // settles from any power-up state.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_phase <= enable_q;

@@ -1,12 +1,13 @@
 // AXI4-Lite slave for the configuration registers, clocked by axi_clk. A write is taken when
-// address and data are valid together. We hold it on the write request for one axi_clk cycle,
-// while the core-domain register takes it, and answer on B at the next edge. A read registers
-// its address and captures the data at the next edge, so a write taken at the same edge is not
-// yet seen by it.
+// address and data are valid together and is passed to the register two axi_clk cycles later,
+// for one cycle, with the answer on B at the edge that ends that cycle. The delay lets the AXI
+// reset synchronizer catch up with a reset that fell near the transfer, so such a write lands
+// whole or not at all. A read registers its address and captures the data at the next edge.
 module tcu_axi_slave (
   input  logic        clk,
   input  logic        rst,
   input  logic        port_enable,
+  input  logic        core_reset,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -41,42 +42,52 @@ module tcu_axi_slave (
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic write_ready;
-  logic write_take;
-  logic bvalid_q;
-  logic read_ready;
-  logic read_take;
-  logic read_pending;
-  logic rvalid_q;
+  logic       core_hold;
+  logic       write_ready;
+  logic       write_take;
+  logic [2:0] write_wait;
+  logic       bvalid_q;
+  logic       read_ready;
+  logic       read_take;
+  logic       read_pending;
+  logic       rvalid_q;
+
+  // The core reset closes the port only at axi_clk edges, because the master keeps running
+  // through it and samples the ready outputs on its own clock.
+  always_ff @(posedge clk) begin
+    core_hold <= core_reset;
+  end
 
   // handshakes
-  assign write_ready = ~(write_valid | bvalid_q);
-  assign read_ready  = ~(read_pending | rvalid_q);
+  assign write_ready = ~(|write_wait | bvalid_q | core_hold);
+  assign read_ready  = ~(read_pending | rvalid_q | core_hold);
 
-  // The ready and valid outputs are forced low by the asynchronously asserted reset, so no
-  // transfer completes between the reset pin falling and the next axi_clk edge, or while
-  // axi_clk is stopped.
+  // The AXI reset forces the ready and valid outputs low as soon as its pin falls, also while
+  // axi_clk is stopped. The takes below use only registered terms, so the pin never reaches a
+  // D input here.
   assign s_axi_awready = write_ready & port_enable;
   assign s_axi_wready  = write_ready & port_enable;
   assign s_axi_bvalid  = bvalid_q & port_enable;
   assign s_axi_arready = read_ready & port_enable;
   assign s_axi_rvalid  = rvalid_q & port_enable;
 
-  assign write_take = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
-  assign read_take  = s_axi_arvalid & s_axi_arready;
+  assign write_take = s_axi_awvalid & s_axi_wvalid & write_ready;
+  assign read_take  = s_axi_arvalid & read_ready;
 
   // These registers sit on axi_clk, whose gate does not include the reset. The AXI reset
-  // synchronizer still holds rst at the two axi_clk edges that release it, so every register
+  // synchronizer holds rst at the last axi_clk edges before its release, so every register
   // here is reset before the port opens.
 
   // write request
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid <= 1'b0;
+      write_wait <= '0;
     end else begin
-      write_valid <= write_take;
+      write_wait <= {write_wait[1:0], write_take};
     end
   end
+
+  assign write_valid = write_wait[2] & ~rst;
 
   always_ff @(posedge clk) begin
     if (write_take) begin

@@ -2,7 +2,7 @@
 // slave holds a write request for one axi_clk cycle, and we apply it at the clk edge that is
 // also the next axi_clk edge (axi_phase high), so every write lands exactly once. The ERROR
 // bits belong to the issue side, and a write of ones to ERROR becomes a one-cycle error_clear
-// that ends at that same edge.
+// that ends at that same edge. A write that arrives while we are in reset is refused whole.
 module tcu_config
   import tcu_pkg::*;
 (
@@ -44,6 +44,8 @@ module tcu_config
 
   localparam logic [23:0] ID_CODE = 24'h544355;
 
+  logic [1:0]             reset_delay;
+  logic                   config_reset;
   logic [9:0]             write_word;
   logic                   write_low_byte;
   logic [9:0]             read_word;
@@ -51,14 +53,24 @@ module tcu_config
   logic                   status_hit;
   logic [4:0]             status_word;
 
+  // Our reset trails the core's by two cycles, so at every axi_clk edge it equals the slave's
+  // copy of the core reset, which closes the AXI port. A write taken before the port closed
+  // then lands before this reset or is refused with SLVERR, never in part.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[0], rst};
+  end
+
+  assign config_reset = reset_delay[1];
+
   // write decode
   assign write_word     = write_addr[11:2];
-  assign write_low_byte = write_valid & axi_phase & write_strobe[0];
-  assign write_error    = ~(write_word == WORD_POLICY || write_word == WORD_HALT || write_word == WORD_ERROR);
+  assign write_low_byte = write_valid & axi_phase & write_strobe[0] & ~config_reset;
+  assign write_error    = config_reset |
+                          ~(write_word == WORD_POLICY || write_word == WORD_HALT || write_word == WORD_ERROR);
 
   // POLICY
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (config_reset) begin
       policy <= 1'b0;
     end else if (write_low_byte && write_word == WORD_POLICY) begin
       policy <= write_data[0];
@@ -67,7 +79,7 @@ module tcu_config
 
   // HALT
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (config_reset) begin
       halt <= '0;
     end else if (write_low_byte && write_word == WORD_HALT) begin
       halt <= write_data[NUM_THREADS-1:0];

@@ -23,7 +23,7 @@ module tcu_datapath
   output logic [NUM_THREADS-1:0][TOKENS-1:0]      token_free,
   output logic [NUM_THREADS-1:0]                  r0_done,
   output logic                                    r0_buffer_full,
-  output logic [2:0]                              queue_pop,
+  output logic [1:0]                              queue_pop,
   output logic [NUM_THREADS-1:0]                  write_stall,
   output logic [NUM_THREADS-1:0]                  rmw_hold,
 
@@ -65,6 +65,7 @@ module tcu_datapath
   input  logic [REG_BITS-1:0]                     msg_reg,
   input  logic [BE_BITS-1:0]                      msg_be,
   input  logic                                    msg_last,
+  output logic                                    msg_credit,
 
   // GRF bank commands, one set per thread
   output logic [NUM_THREADS-1:0]                  rd_even,
@@ -216,7 +217,15 @@ module tcu_datapath
     .rmw_hold     (rmw_hold)
   );
 
-  assign queue_pop = pop[2:0];
+  assign queue_pop = {pop[SOURCE_EM], pop[SOURCE_FPU]};
+
+  // One credit to the fabric for each beat that leaves the message queue
+  always_ff @(posedge clk) begin
+    if (rst)
+      msg_credit <= 1'b0;
+    else
+      msg_credit <= pop[SOURCE_MSG];
+  end
 
   // operand reads
   for (genvar t = 0; t < NUM_THREADS; t++) begin : g_sequencer

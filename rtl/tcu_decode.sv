@@ -187,7 +187,6 @@ module tcu_decode
       decoded.span_first[0] = {msg_reg, 5'd0};
       decoded.span_last[0]  = {7'(payload_end - 8'd1), 5'h1f};
       decoded.beats         = msg_len;
-      decoded.result_beats  = rsp_len;
       decoded.read_cycles   = msg_len;
     end
   end

@@ -49,7 +49,7 @@ module tcu_issue
   input  logic [NUM_THREADS-1:0][TOKENS-1:0]   token_free,
   input  logic [NUM_THREADS-1:0]               r0_done,
   input  logic                                 r0_buffer_full,
-  input  logic [2:0]                           queue_pop,
+  input  logic [1:0]                           queue_pop,
   input  logic [NUM_THREADS-1:0]               write_stall,
   input  logic [NUM_THREADS-1:0]               rmw_hold,
 
@@ -105,7 +105,7 @@ module tcu_issue
 
   // pipes
   logic [OPERAND_PIPES-1:0][3:0]          credits;
-  logic [OPERAND_PIPES-1:0][3:0]          room;
+  logic [1:0][3:0]                        room;
   logic [OPERAND_PIPES-1:0]               pipe_free;
   logic [OPERAND_PIPES-1:0]               pipe_start;
   logic                                   branch_empty;
@@ -118,7 +118,7 @@ module tcu_issue
 
   // each thread's share of a grant, zero unless granted
   logic [3:0]                             beats_grant [OPERAND_PIPES][NUM_THREADS];
-  logic [3:0]                             results_grant [OPERAND_PIPES][NUM_THREADS];
+  logic [3:0]                             results_grant [2][NUM_THREADS];
   logic [3:0]                             cycles_grant [OPERAND_PIPES][NUM_THREADS];
   logic [THREAD_BITS-1:0]                 thread_grant [OPERAND_PIPES][NUM_THREADS];
   issue_t                                 info_grant [OPERAND_PIPES][NUM_THREADS];
@@ -253,10 +253,15 @@ module tcu_issue
     logic                     pipe_ok;
     issue_t                   alu_tagged;
 
+    // The message return bus has its own credits, so a send reserves no queue room.
     for (genvar p = 0; p < OPERAND_PIPES; p++) begin : g_operand
-      assign operand_ok[p] = (credits[p] >= head[t].beats)
-                           & (room[p] >= head[t].result_beats)
-                           & pipe_free[p];
+      if (p == int'(PIPE_SEND)) begin : g_send
+        assign operand_ok[p] = (credits[p] >= head[t].beats) & pipe_free[p];
+      end else begin : g_alu
+        assign operand_ok[p] = (credits[p] >= head[t].beats)
+                             & (room[p] >= head[t].result_beats)
+                             & pipe_free[p];
+      end
     end
 
     always_comb begin
@@ -287,13 +292,13 @@ module tcu_issue
 
     for (genvar p = 0; p < OPERAND_PIPES; p++) begin : g_share
       assign beats_grant[p][t]   = grant[p][t] ? head[t].beats : 4'd0;
-      assign results_grant[p][t] = grant[p][t] ? head[t].result_beats : 4'd0;
       assign cycles_grant[p][t]  = grant[p][t] ? head[t].read_cycles : 4'd0;
       assign thread_grant[p][t]  = grant[p][t] ? THREAD_BITS'(t) : '0;
       if (p == int'(PIPE_SEND)) begin : g_send
         assign info_grant[p][t] = grant[p][t] ? send_info[t] : '0;
       end else begin : g_alu
-        assign info_grant[p][t] = grant[p][t] ? alu_tagged : '0;
+        assign info_grant[p][t]    = grant[p][t] ? alu_tagged : '0;
+        assign results_grant[p][t] = grant[p][t] ? head[t].result_beats : 4'd0;
       end
     end
 
@@ -335,18 +340,12 @@ module tcu_issue
 
   // operand pipes
   for (genvar p = 0; p < OPERAND_PIPES; p++) begin : g_pipe
-    localparam logic [3:0] QUEUE_DEPTH = (p == int'(PIPE_FPU)) ? 4'(FPU_QUEUE_DEPTH)
-                                       : (p == int'(PIPE_EM))  ? 4'(EM_QUEUE_DEPTH)
-                                       :                         4'(MSG_QUEUE_DEPTH);
-
     logic                   credit_pin;
     logic                   credit_in;
     logic [3:0]             credit_count;
-    logic [3:0]             room_count;
     logic [3:0]             reads_left;
     logic                   reads_free;
     logic [3:0]             beats_taken;
-    logic [3:0]             results_taken;
     logic [3:0]             cycles_taken;
     logic [THREAD_BITS-1:0] thread_taken;
     issue_t                 info_taken;
@@ -362,13 +361,11 @@ module tcu_issue
     // the granted thread's share
     always_comb begin
       beats_taken   = '0;
-      results_taken = '0;
       cycles_taken  = '0;
       thread_taken  = '0;
       info_taken    = '0;
       for (int t = 0; t < NUM_THREADS; t++) begin
         beats_taken   = beats_taken | beats_grant[p][t];
-        results_taken = results_taken | results_grant[p][t];
         cycles_taken  = cycles_taken | cycles_grant[p][t];
         thread_taken  = thread_taken | thread_grant[p][t];
         info_taken    = info_taken | info_grant[p][t];
@@ -386,13 +383,11 @@ module tcu_issue
       if (rst) begin
         credit_in    <= 1'b0;
         credit_count <= 4'(OP_CREDITS);
-        room_count   <= QUEUE_DEPTH;
         reads_left   <= '0;
         reads_free   <= 1'b1;
       end else begin
         credit_in    <= credit_pin;
         credit_count <= credit_count + 4'(credit_in) - beats_taken;
-        room_count   <= room_count + 4'(queue_pop[p]) - results_taken;
         if (pipe_start[p]) begin
           reads_left <= (cycles_taken == 4'd0) ? 4'd0 : cycles_taken - 4'd1;
           reads_free <= cycles_taken <= 4'd1;
@@ -404,8 +399,31 @@ module tcu_issue
     end
 
     assign credits[p]   = credit_count;
-    assign room[p]      = room_count;
     assign pipe_free[p] = reads_free;
+  end
+
+  // Room in the FPU and EM return queues, taken at the grant and given back as each beat is
+  // written to the GRF
+  for (genvar p = 0; p < 2; p++) begin : g_room
+    localparam logic [3:0] QUEUE_DEPTH = (p == int'(PIPE_FPU)) ? 4'(FPU_QUEUE_DEPTH) : 4'(EM_QUEUE_DEPTH);
+
+    logic [3:0] room_count;
+    logic [3:0] results_taken;
+
+    always_comb begin
+      results_taken = '0;
+      for (int t = 0; t < NUM_THREADS; t++)
+        results_taken = results_taken | results_grant[p][t];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        room_count <= QUEUE_DEPTH;
+      else
+        room_count <= room_count + 4'(queue_pop[p]) - results_taken;
+    end
+
+    assign room[p] = room_count;
   end
 
   // branch port

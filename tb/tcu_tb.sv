@@ -98,6 +98,7 @@ module tcu_tb;
   logic [2:0] send_thread;
   logic [3:0] send_token;
   logic send_last;
+  logic msg_credit;
   logic branch_valid;
   logic [127:0] branch_inst;
   logic [2:0] branch_thread;
@@ -167,6 +168,7 @@ module tcu_tb;
     .msg_reg(msg_reg),
     .msg_be(msg_be),
     .msg_last(msg_last),
+    .msg_credit(msg_credit),
     .branch_valid(branch_valid),
     .branch_ready(branch_ready),
     .branch_inst(branch_inst),
@@ -233,6 +235,7 @@ module tcu_tb;
     env.o_send_thread = send_thread;
     env.o_send_token = send_token;
     env.o_send_last = send_last;
+    env.o_msg_credit = msg_credit;
     env.o_branch_valid = branch_valid;
     env.o_branch_inst = branch_inst;
     env.o_branch_thread = branch_thread;
@@ -249,7 +252,7 @@ module tcu_tb;
                                 fpu_op_valid, fpu_op_valid ? fpu_op_data : '0, fpu_op_ctrl,
                                 em_op_valid, em_op_valid ? em_op_data : '0, em_op_ctrl,
                                 send_valid, send_valid ? send_data : '0, send_desc, send_thread, send_token, send_last,
-                                branch_valid, branch_inst, branch_thread, s_axi_awready, s_axi_wready,
+                                msg_credit, branch_valid, branch_inst, branch_thread, s_axi_awready, s_axi_wready,
                                 s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
                                 s_axi_rresp});
     env.step();
@@ -1204,6 +1207,247 @@ module tcu_tb;
     end
   endtask
 
+  // The directed runs below start the block unless an earlier part of the same run has.
+  task automatic bring_up();
+    if (!env.axi_live)
+      start_up();
+  endtask
+
+  // Legal words that no program of these runs contains: behind a branch or an end of thread they must never
+  // issue, and any beat or message of theirs fails the port checks.
+  function automatic logic [127:0] shadow_word(int kind);
+    case (kind % 4)
+      0: return encode_alu(PIPE_FPU, 63, 1, 1'b0, 0, 3, 2, dst_region(10, 0, 1), region(2, 0, 4, 3, 1), '0, '0, '0);
+      1: return compact_word(encode_compact(PIPE_FPU, 63, 1, 1'b0, 0, 3, 2, 10, 2, 0, 0, '0),
+                             encode_compact(PIPE_EM, 63, 1, 1'b0, 0, 3, 2, 11, 3, 0, 0, '0), 1'b1);
+      2: return encode_send(63, 1'b0, 0, 0, 0, 1'b0, 9, 2, 2, 100, 2, '0, descriptor(100, 2, 0, 51'h1a5a5));
+      default: return encode_send(63, 1'b0, 0, 0, 0, 1'b1, 0, 2, 1, 0, 0, '0, descriptor(0, 0, 0, 51'h2a5a5));
+    endcase
+  endfunction
+
+  // A word fetched right behind a branch or an end-of-thread send must not issue, from the grant up to and
+  // including the branch transfer, however long the front end holds branch_ready low. Each branch waits at
+  // the head for a token, and the slow front end has both words requested, so the word behind it is in the
+  // buffer at the grant. The end of thread then drains for 40 cycles behind a held result. In the first
+  // round it goes without waiting, so the word behind it arrives while the thread drains.
+  task automatic test_branch_shadow();
+    inst_rec branches[$];
+    inst_rec eots[$];
+    inst_rec held[$];
+    int threads = 3;
+    int late;
+    bring_up();
+    env.fetch_delay_min = 6;
+    env.fetch_delay_max = 6;
+    for (int round = 0; round < 3; round++) begin
+      env.branch_delay = (round == 1) ? 40 : (round == 2 ? 3 : 0);
+      branches.delete();
+      eots.delete();
+      held.delete();
+      late = 0;
+      for (int t = 0; t < threads; t++) begin
+        prog_builder b = new(t, "branch shadow");
+        b.init_pairs(2, 4);
+        for (int n = 0; n < 4; n++) begin
+          void'(b.send(2 + n, 1, 96 + n, 1, n, n % 3));
+          b.shadow_words.push_back(shadow_word(n + t + round));
+          branches.push_back(b.branch(n));
+          if (n % 2 == 0)
+            void'(b.alu_full(PIPE_FPU, n, 2, 3, 2, dst_region(20 + n, 0, 1), region(2, 0, 4, 3, 1),
+                             region(5, 0, 4, 3, 1)));
+          else
+            void'(b.alu_compact(PIPE_EM, n, 2, 3, 2, 20 + n, 4, 7));
+        end
+        held.push_back(b.alu_compact(PIPE_EM, 9, 1, 3, 2, 30, 4));
+        held[$].hold = 1;
+        void'(b.send(6, 1, 104, 1, 5, 0));
+        b.shadow_words.push_back(shadow_word(t + round + 2));
+        if (round == 0)
+          eots.push_back(b.send(2, 4, 0, 0, 6, 0, 1));
+        else
+          eots.push_back(b.send(20, 4, 0, 0, 6, 0, 1, 5));
+        env.dispatch(b.finish());
+      end
+      foreach (eots[t]) begin
+        wait_seen(eots[t], 3000);
+        cycles(40);
+        if (!env.busy[t])
+          env.fail($sformatf("thread %0d ended with a result held", t));
+        env.release_rec(held[t]);
+      end
+      for (int t = 0; t < threads; t++)
+        wait_thread_end(t);
+      foreach (branches[k]) begin
+        inst_rec r = branches[k];
+        int behind = r.word_addr + 1;
+        if (!r.owner.answered.exists(behind) || r.owner.answered[behind] >= r.issue)
+          env.fail($sformatf("%s: the word behind it was not in the buffer at its grant in cycle %0d", r.name(),
+                             r.issue));
+        if (round == 1 && r.transfer_cycle - r.issue < 40)
+          env.fail($sformatf("%s was taken %0d cycles after its grant", r.name(), r.transfer_cycle - r.issue));
+      end
+      foreach (eots[k]) begin
+        inst_rec r = eots[k];
+        int behind = r.word_addr + 1;
+        if (!r.owner.answered.exists(behind))
+          env.fail($sformatf("%s: the word behind it was never fetched", r.name()));
+        if (round > 0 && r.owner.answered[behind] >= r.issue)
+          env.fail($sformatf("%s: the word behind it was not in the buffer at its grant in cycle %0d", r.name(),
+                             r.issue));
+        if (r.owner.answered[behind] >= r.issue)
+          late++;
+      end
+      if (round == 0 && late == 0)
+        env.fail("no word arrived behind an end of thread after its grant");
+      $display("branch shadow: round %0d, %0d branches and %0d ends with a word behind them, %0d arriving after the grant",
+               round, branches.size(), eots.size(), late);
+    end
+    env.branch_delay = 0;
+    env.fetch_delay_min = 1;
+    env.fetch_delay_max = 4;
+  endtask
+
+  // The oldest thread has an eight-beat response at its head while every other thread keeps loading one beat
+  // at a time under slow responses. The long load must go as soon as its token is back, and the responses
+  // in flight are bounded by the tokens, not by the message return queue.
+  task automatic test_msg_return();
+    prog_builder b;
+    inst_rec gate, long_load;
+    inst_rec last_short[$];
+    int latest = -1;
+    bring_up();
+    env.rsp_delay_min = 40;
+    env.rsp_delay_max = 60;
+    env.rsp_outstanding_max = 0;
+    b = new(0, "long load");
+    b.init_pairs(2, 2);
+    gate = b.send(2, 1, 100, 1, 0, 0);
+    long_load = b.send(3, 2, 104, 8, 1, 0, 0, 0);
+    void'(b.alu_compact(PIPE_FPU, 1, 2, 3, 2, 20, 104, 111, 0, 1));
+    void'(b.send(20, 1, 0, 0, 2, 0, 1));
+    env.dispatch(b.finish());
+    wait_running(0);
+    for (int t = 1; t < NUM_THREADS; t++) begin
+      b = new(t, "short loads");
+      b.init_pairs(2, 2);
+      for (int k = 0; k < 150; k++)
+        void'(b.send(2 + k % 4, 1, 64 + k % 16, 1, k % 16, k % 3));
+      last_short.push_back(b.send(2, 1, 0, 0, 0, 0, 1));
+      env.dispatch(b.finish());
+    end
+    wait_seen(long_load, 8000);
+    foreach (last_short[k])
+      wait_seen(last_short[k], 8000);
+    foreach (last_short[k])
+      if (last_short[k].issue > latest)
+        latest = last_short[k].issue;
+    $display("msg return: token back in cycle %0d, long load issued in cycle %0d, last short load in %0d, %0d responses in flight at most",
+             gate.ret_cycle, long_load.issue, latest, env.rsp_outstanding_max);
+    if (long_load.issue > gate.ret_cycle + 40)
+      env.fail($sformatf("%s issued %0d cycles after the response it waited for", long_load.name(),
+                         long_load.issue - gate.ret_cycle));
+    if (latest < long_load.issue + 100)
+      env.fail("the other threads stopped loading before the long load issued");
+    if (env.rsp_outstanding_max <= MSG_QUEUE_DEPTH)
+      env.fail($sformatf("at most %0d responses in flight, no more than the %0d-beat message queue",
+                         env.rsp_outstanding_max, MSG_QUEUE_DEPTH));
+    wait_quiet();
+    env.rsp_delay_min = 2;
+    env.rsp_delay_max = 12;
+  endtask
+
+  // Partial writes return while two threads alternate on the FPU read chain with three-source instructions,
+  // and a third thread reads on the EM chain. Every beat is checked in its cycle, so a read that slips behind
+  // a read-modify-write, or two threads on one chain, fails the beat check.
+  task automatic test_partial_reads();
+    bring_up();
+    env.latency_min[PIPE_FPU] = 1;
+    env.latency_max[PIPE_FPU] = 3;
+    env.latency_min[PIPE_EM] = 1;
+    env.latency_max[PIPE_EM] = 5;
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < 3; t++) begin
+        prog_builder b = new(t, "partial reads");
+        b.init_pairs(2, 10);
+        b.init_pairs(40, 8);
+        for (int k = 0; k < 120; k++) begin
+          int pipe = (t == 1) ? PIPE_FPU : (t == 2 ? PIPE_EM : (k % 3 == 2 ? PIPE_EM : PIPE_FPU));
+          int s0 = 2 + (3 * k + t + round) % 20;
+          int s1 = 2 + (7 * k + 1 + t) % 20;
+          int s2 = 2 + (5 * k + 2 + round) % 20;
+          // 16 bytes of 2-byte elements, so every result is a read-modify-write, in both memories
+          if (k % 5 == 4)
+            void'(b.alu_full(pipe, k % 60, 3, 3, 1, dst_region(40 + k % 16, 8 * (k % 3), 1), region(s0, 0, 4, 3, 1),
+                             region(s1, 0, 4, 3, 1), region(s2, 0, 4, 3, 1)));
+          else
+            void'(b.alu_compact(pipe, k % 60, 3, 3, 1, 40 + k % 16, s0, s1, s2));
+        end
+        void'(b.send(40, 8, 0, 0, 1));
+        void'(b.send(48, 8, 0, 0, 1, 0, 1));
+        env.dispatch(b.finish());
+      end
+      wait_quiet();
+    end
+    env.latency_min[PIPE_FPU] = 1;
+    env.latency_max[PIPE_FPU] = 3;
+    env.latency_min[PIPE_EM] = 4;
+    env.latency_max[PIPE_EM] = 8;
+  endtask
+
+  // Branches with fetch requests outstanding at the transfer, some taken in the transfer cycle itself. The
+  // front end answers those requests from the new path or with random words, and the target's first word
+  // must still execute, so it must come from the first request taken after the transfer.
+  task automatic test_stale_fetch();
+    int stale_before;
+    bring_up();
+    env.fetch_delay_min = 2;
+    env.fetch_delay_max = 12;
+    env.fetch_ready_percent = 60;
+    for (int mode = 1; mode <= 2; mode++) begin
+      env.stale_mode = mode;
+      stale_before = env.stale_answers;
+      for (int t = 0; t < NUM_THREADS; t++) begin
+        prog_builder b = new(t, "stale fetch");
+        b.init_pairs(2, 4);
+        for (int n = 0; n < 12; n++) begin
+          void'(b.alu_compact(n % 2, n, 2, 3, 2, 20 + n % 8, 2, 3));
+          void'(b.branch());
+          if ((n + t) % 2 == 0) begin
+            void'(b.alu_full(PIPE_FPU, 40 + n, 2, 3, 2, dst_region(30 + n % 8, 0, 1), region(4, 0, 4, 3, 1),
+                             region(7, 0, 4, 3, 1)));
+          end else begin
+            void'(b.alu_compact(PIPE_EM, 40 + n, 1, 3, 2, 30 + n % 8, 5));
+            void'(b.alu_compact(PIPE_FPU, 50 + n, 1, 3, 2, 38, 6));
+          end
+        end
+        void'(b.send(20, 8, 0, 0, 1));
+        void'(b.send(30, 8, 0, 0, 1, 0, 1));
+        env.dispatch(b.finish());
+      end
+      wait_quiet();
+      $display("stale fetch: mode %0d, %0d answers to requests taken up to a transfer", mode,
+               env.stale_answers - stale_before);
+      if (env.stale_answers == stale_before)
+        env.fail("no fetch request was outstanding at a branch transfer");
+    end
+    if (env.stale_at_transfer == 0)
+      env.fail("no fetch request was taken in a branch transfer cycle");
+    $display("stale fetch: %0d requests taken in a transfer cycle", env.stale_at_transfer);
+    env.stale_mode = 0;
+    env.fetch_delay_min = 1;
+    env.fetch_delay_max = 4;
+    env.fetch_ready_percent = 100;
+  endtask
+
+  // The four runs above in one
+  task automatic test_issue_rules();
+    test_branch_shadow();
+    wait_quiet();
+    test_stale_fetch();
+    test_partial_reads();
+    test_msg_return();
+  endtask
+
   // Random programs on every slot, with random front-end, neighbour and AXI timing
   task automatic test_random();
     random_source source = new(30, 90);
@@ -1266,7 +1510,7 @@ module tcu_tb;
   endtask
 
   // Core reset alone in mid-traffic, including one that falls one core cycle before an AXI edge with a
-  // write waiting; accesses in the first cycle after the release
+  // write waiting, which is then taken and refused; accesses in the first cycle after the release
   task automatic test_reset_core();
     random_source source = new(30, 80);
     prog_builder b;
@@ -1302,8 +1546,15 @@ module tcu_tb;
       env.junk_returns = 1;
       env.request_core_reset = 1;
       cycles(2);
-      if (round == 0 && op.write_taken)
-        env.fail("AXI write completed across a core reset");
+      if (round == 0) begin
+        // the port closes only at the edge after the logic reset, so the write goes and is answered SLVERR
+        if (!op.write_taken)
+          env.fail("AXI write on the port before the core logic reset was not taken");
+        while (!op.write_done)
+          @(posedge bench_clk);
+        if (op.bresp != SLVERR || !op.discarded)
+          env.fail($sformatf("AXI write refused by the core reset answered %0d", op.bresp));
+      end
       env.auto_dispatch = 0;
       cycles(rnd(4, 12));
       env.junk_returns = 0;
@@ -1372,9 +1623,9 @@ module tcu_tb;
         env.bready_percent = 0;
       end
       env.axi_q.push_back(op);
-      while (!op.read_taken && !op.write_taken)
+      while (!env.bvalid_seen && !env.rvalid_seen)
         @(posedge bench_clk);
-      cycles(rnd(4, 9));
+      cycles(rnd(1, 6));
       if (round >= 2) begin
         // with axi_clk stopped the ready outputs must still fall
         env.hold_axi_clk_en_low = 1;
@@ -1415,6 +1666,138 @@ module tcu_tb;
     env.auto_dispatch = 0;
     wait_quiet();
     set_halt(0);
+  endtask
+
+  // Transfers across a reset of one domain alone. A core reset leaves a waiting response on the port
+  // until the master takes it, holds new transfers back and refuses with SLVERR a write that reaches its
+  // register in reset. A write that an AXI reset interrupts lands whole or not at all.
+  task automatic test_reset_transfers();
+    axi_op op, late;
+    logic [31:0] halt_now, halt_next;
+    int transfer_edge, edges_before_commit, refused, answered, landed, lost;
+    bit lands;
+    start_up();
+    expect_write(ADDR_POLICY, 1, 4'b0001, OKAY);
+
+    // a write response, then a read response, waiting through a core reset
+    for (int kind = 0; kind < 2; kind++) begin
+      op = new();
+      if (kind == 0) begin
+        op.is_write = 1;
+        op.waddr = ADDR_HALT;
+        op.wdata = 1;
+        op.wstrb = 4'b0001;
+        env.bready_percent = 0;
+      end else begin
+        op.is_read = 1;
+        op.raddr = ADDR_POLICY;
+        env.rready_percent = 0;
+      end
+      env.axi_q.push_back(op);
+      while (!env.bvalid_seen && !env.rvalid_seen)
+        @(posedge bench_clk);
+      env.request_core_reset = 1;
+      cycles(12);
+      // queued in the reset, so it must wait for the release
+      late = new();
+      late.is_read = 1;
+      late.raddr = ADDR_HALT;
+      env.axi_q.push_back(late);
+      env.bready_percent = 100;
+      env.rready_percent = 100;
+      cycles(8);
+      if (kind == 0 && (!op.write_done || op.bresp != OKAY))
+        env.fail("write response waiting at a core reset was not delivered in the reset");
+      if (kind == 1 && (!op.read_done || op.rresp != OKAY || op.rdata != 1))
+        env.fail($sformatf("read response waiting at a core reset gave %h (%0d)", op.rdata, op.rresp));
+      if (late.read_taken)
+        env.fail("AXI read taken in a core reset");
+      env.request_core_release = 1;
+      while (!late.read_done)
+        @(posedge bench_clk);
+      if (late.rdata != 0 || late.rresp != OKAY)
+        env.fail($sformatf("HALT read %h after the core reset", late.rdata));
+      expect_read(ADDR_POLICY, 0);
+      expect_write(ADDR_POLICY, 1, 4'b0001, OKAY);
+    end
+
+    // a core reset whose pin falls d cycles after a write to HALT is on the port
+    refused = 0;
+    answered = 0;
+    for (int d = 0; d < 12; d++) begin
+      op = new();
+      op.is_write = 1;
+      op.waddr = ADDR_HALT;
+      op.wdata = 32'h3;
+      op.wstrb = 4'b0001;
+      env.axi_q.push_back(op);
+      while (!op.started)
+        @(posedge bench_clk);
+      while (env.cyc < op.start_cycle + d)
+        @(posedge bench_clk);
+      env.request_core_reset = 1;
+      while (!op.write_done)
+        @(posedge bench_clk);
+      if (op.bresp != (op.discarded ? SLVERR : OKAY))
+        env.fail($sformatf("write %0d cycles before a core reset answered %0d", d, op.bresp));
+      if (op.discarded)
+        refused++;
+      else
+        answered++;
+      cycles(10);
+      env.request_core_release = 1;
+      while (!env.core_live)
+        @(posedge bench_clk);
+      expect_read(ADDR_HALT, 0);
+    end
+    if (refused == 0 || answered == 0)
+      env.fail($sformatf("core reset phases gave %0d refused and %0d answered writes", refused, answered));
+
+    // an AXI reset whose pin falls d cycles after the transfer of a write to HALT
+    landed = 0;
+    lost = 0;
+    halt_now = 0;
+    for (int d = 0; d < 2 * AXI_WRITE_EDGES + 2; d++) begin
+      halt_next = halt_now ^ all_threads();
+      op = new();
+      op.is_write = 1;
+      op.waddr = ADDR_HALT;
+      op.wdata = halt_next;
+      op.wstrb = 4'b0001;
+      env.axi_q.push_back(op);
+      while (!op.started)
+        @(posedge bench_clk);
+      // the port is open, so the transfer is at the EU edge after the request
+      transfer_edge = op.start_cycle + 2;
+      while (env.cyc < transfer_edge + d - 1)
+        @(posedge bench_clk);
+      env.request_axi_reset = 1;
+      // The write lands unless the logic reset, RESET_ASSERT_EDGES axi_clk edges after the pin falls in
+      // cycle transfer_edge + d, comes at or before the register's edge.
+      edges_before_commit = 0;
+      for (int c = transfer_edge + d + 1; c < transfer_edge + 2 * AXI_WRITE_EDGES; c++)
+        if ((c - transfer_edge) % 2 == 0)
+          edges_before_commit++;
+      lands = edges_before_commit < RESET_ASSERT_EDGES;
+      cycles(20);
+      env.request_axi_release = 1;
+      while (!env.axi_live)
+        @(posedge bench_clk);
+      if (!op.write_taken)
+        env.fail("write before the AXI reset was not taken");
+      expect_read(ADDR_HALT, lands ? halt_next : halt_now);
+      if (lands) begin
+        halt_now = halt_next;
+        landed++;
+      end else begin
+        lost++;
+      end
+    end
+    if (landed == 0 || lost == 0)
+      env.fail($sformatf("AXI reset phases gave %0d landed and %0d lost writes", landed, lost));
+    set_halt(0);
+    $display("reset transfers: %0d writes refused and %0d answered across core resets, %0d landed and %0d lost across AXI resets",
+             refused, answered, landed, lost);
   endtask
 
   // Test mode with scan_en low on a running block: after a functional reset and some traffic the core
@@ -1467,7 +1850,13 @@ module tcu_tb;
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_transfers": test_reset_transfers();
       "scan_clock": test_scan_clock();
+      "branch_shadow": test_branch_shadow();
+      "msg_return": test_msg_return();
+      "partial_reads": test_partial_reads();
+      "stale_fetch": test_stale_fetch();
+      "issue_rules": test_issue_rules();
       default: env.fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s: %0d cycles, %0d FPU, %0d EM, %0d sends, %0d branches, %0d AXI writes, %0d AXI reads",

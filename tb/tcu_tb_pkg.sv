@@ -51,6 +51,7 @@ package tcu_tb_pkg;
     logic [31:0] ret_be[$];
     int ret_reg[$];
     int transfer_cycle;
+    int word_addr;
     // the neighbour keeps the result or response until the sequence clears this
     bit hold;
 
@@ -67,6 +68,7 @@ package tcu_tb_pkg;
       ret_cycle = -1;
       dependent_issue = -1;
       transfer_cycle = -1;
+      word_addr = -1;
       hold = 0;
     endfunction
 
@@ -83,6 +85,8 @@ package tcu_tb_pkg;
     bit ends_illegal;
     bit has_eot;
     string label;
+    // cycle in which each word address was answered on a live request
+    int answered[int];
 
     function new();
       thread = 0;
@@ -120,6 +124,8 @@ package tcu_tb_pkg;
     int rsp_token[GRF_REGS];
     int alu_seqs[$];
     int last_branch_seq;
+    // words placed right behind the next branch or end of thread, in place of poison
+    logic [127:0] shadow_words[$];
 
     // The payload is drawn here because Verilator passes zero for a function call in the arguments of new.
     function new(int thread, string label = "");
@@ -169,7 +175,7 @@ package tcu_tb_pkg;
 
     function void put_poison(int count);
       for (int k = 0; k < count; k++) begin
-        p.words[addr] = poison_word();
+        p.words[addr] = shadow_words.size() > 0 ? shadow_words.pop_front() : poison_word();
         addr++;
       end
     endfunction
@@ -324,6 +330,7 @@ package tcu_tb_pkg;
       i = decode(bits, 1'b0);
       put_full(bits);
       r = add(i);
+      r.word_addr = addr - 1;
       if (eot) begin
         put_poison(4);
         ended = 1;
@@ -336,6 +343,7 @@ package tcu_tb_pkg;
     function inst_rec branch(int wait_token = -1);
       logic [127:0] bits;
       tcu_inst i;
+      inst_rec r;
       int gap, target;
       flush();
       gap = rnd(4, 6);
@@ -345,7 +353,9 @@ package tcu_tb_pkg;
       i = decode(bits, 1'b0);
       put_full(bits);
       put_poison(gap);
-      return add(i);
+      r = add(i);
+      r.word_addr = target - 1 - gap;
+      return r;
     endfunction
 
     // An illegal instruction ends the program: nothing from it on may issue.
@@ -774,6 +784,8 @@ package tcu_tb_pkg;
   // Request queued on the fetch port
   class fetch_entry;
     logic [127:0] word;
+    int addr;
+    int taken;
     int ready;
     bit stale;
   endclass
@@ -817,6 +829,8 @@ package tcu_tb_pkg;
     bit write_done, read_done;
     bit write_taken, read_taken;
     bit started, abandoned;
+    // the core reset refused the write
+    bit discarded;
     int start_cycle;
     int write_edge;
 
@@ -836,6 +850,7 @@ package tcu_tb_pkg;
       read_taken = 0;
       started = 0;
       abandoned = 0;
+      discarded = 0;
       start_cycle = -1;
       write_edge = -1;
     endfunction
@@ -860,6 +875,7 @@ package tcu_tb_pkg;
     logic [2:0] o_send_thread;
     logic [3:0] o_send_token;
     logic o_send_last;
+    logic o_msg_credit;
     logic o_branch_valid;
     logic [127:0] o_branch_inst;
     logic [2:0] o_branch_thread;
@@ -919,7 +935,10 @@ package tcu_tb_pkg;
     bit junk_returns;
     logic [31:0] axi_out_prev;
     bit axi_out_valid;
-    bit pin_prev_core, pin_prev_axi;
+    bit pin_prev_axi;
+    // the core logic reset in recent cycles, and the AXI slave's copy of it taken at axi_clk edges
+    bit core_reset_hist[$];
+    bit core_hold;
 
     // threads
     thread_program prog[8];
@@ -947,6 +966,11 @@ package tcu_tb_pkg;
     bit fetch_req_prev_valid;
     logic [2:0] fetch_req_prev_thread;
     bit fetch_with_branch[8];
+    // Answers to requests taken up to the branch transfer: 0 the old path, 1 words of the new path from the
+    // target on, 2 random words. Either way the first later request gets the target word.
+    int stale_mode;
+    int stale_answers;
+    int stale_at_transfer;
     pending_dispatch dispatch_q[$];
     pending_dispatch dispatching;
     prog_source source;
@@ -980,6 +1004,11 @@ package tcu_tb_pkg;
     pending_result responses[$];
     int rsp_delay_min, rsp_delay_max;
     int rsp_gap_percent;
+    // sends whose response has not fully returned, as the fabric sees them
+    int rsp_outstanding;
+    int rsp_outstanding_max;
+    // message return credits held by the fabric
+    int msg_credits;
     int issue_count[4];
     int window_start, window_end;
     int window_count[4];
@@ -1006,6 +1035,8 @@ package tcu_tb_pkg;
     axi_op axi_cur;
     bit w_pending, r_pending;
     int w_transfer_edge, r_transfer_edge;
+    int w_edges;
+    int last_axi_edge;
     bit bvalid_seen, rvalid_seen;
     logic [1:0] bresp_seen, rresp_seen;
     logic [31:0] rdata_seen;
@@ -1021,7 +1052,6 @@ package tcu_tb_pkg;
       trace = 0;
       axi_writes = 0;
       axi_reads = 0;
-      pin_prev_core = 0;
       pin_prev_axi = 0;
       source = null;
       i_rst_n = 0;
@@ -1039,6 +1069,9 @@ package tcu_tb_pkg;
       axi_edge_next = 0;
       axi_out_valid = 0;
       axi_out_prev = 0;
+      core_hold = 1;
+      w_edges = 0;
+      last_axi_edge = -1;
       hold_axi_clk_en_low = 0;
       hold_axi_clk_en_high = 0;
       axi_clk_en_early = 0;
@@ -1051,6 +1084,10 @@ package tcu_tb_pkg;
       fetch_delay_max = 4;
       fetch_ready_percent = 100;
       fetch_rotate = 0;
+      stale_mode = 0;
+      stale_answers = 0;
+      stale_at_transfer = 0;
+      rsp_outstanding_max = 0;
       auto_dispatch = 0;
       auto_limit = -1;
       dispatched_count = 0;
@@ -1137,6 +1174,8 @@ package tcu_tb_pkg;
       results[0].delete();
       results[1].delete();
       responses.delete();
+      rsp_outstanding = 0;
+      msg_credits = MSG_CREDITS;
       branch_prev_valid = 0;
       branch_prev_taken = 0;
       branch_valid_since = -1;
@@ -1282,14 +1321,14 @@ package tcu_tb_pkg;
       foreach (pipe_recent[p][k]) begin
         int held;
         q = pipe_recent[p][k];
-        held = q.inst.result_beats();
+        held = q.inst.reserved_beats();
         foreach (q.ret_beats[b])
           if (q.ret_beats[b] < issue)
             held--;
         occupied += held;
       end
       depth = queue_depth(p);
-      if (occupied + r.inst.result_beats() > depth)
+      if (occupied + r.inst.reserved_beats() > depth)
         fail($sformatf("%s issued in cycle %0d with %0d return beats queued or owed, queue of %0d",
                        r.name(), issue, occupied, depth));
 
@@ -1307,7 +1346,7 @@ package tcu_tb_pkg;
       thread_last[r.thread] = r;
       pipe_last[p] = r;
       beats_issued[p] += r.inst.beats();
-      if (r.inst.result_beats() > 0)
+      if (r.inst.reserved_beats() > 0)
         pipe_recent[p].push_back(r);
       while (pipe_recent[p].size() > 0 && pipe_recent[p][0].ret_cycle >= 0 &&
              pipe_recent[p][0].ret_cycle < issue - 4)
@@ -1388,7 +1427,7 @@ package tcu_tb_pkg;
       int occupied = 0;
       string line;
       foreach (pipe_recent[p][k]) begin
-        int held = pipe_recent[p][k].inst.result_beats();
+        int held = pipe_recent[p][k].inst.reserved_beats();
         foreach (pipe_recent[p][k].ret_beats[b])
           if (pipe_recent[p][k].ret_beats[b] < issue)
             held--;
@@ -1598,9 +1637,21 @@ package tcu_tb_pkg;
           end
           res.ready = cyc + rnd(rsp_delay_min, rsp_delay_max);
           responses.push_back(res);
+          rsp_outstanding++;
+          if (rsp_outstanding > rsp_outstanding_max)
+            rsp_outstanding_max = rsp_outstanding;
         end
         cur[2] = null;
       end
+    endfunction
+
+    // The fabric spends a message credit on each return beat and gets it back with a msg_credit pulse.
+    function void check_msg_credit();
+      if (!o_msg_credit)
+        return;
+      msg_credits++;
+      if (msg_credits > MSG_CREDITS)
+        fail($sformatf("msg_credit pulse with all %0d message credits at the fabric", MSG_CREDITS));
     endfunction
 
     // Branch port and front-end branch acceptor
@@ -1631,6 +1682,9 @@ package tcu_tb_pkg;
       r = prog[t].recs[bptr[t]];
       if (o_branch_inst != r.inst.bits)
         fail($sformatf("%s on the branch port as %h, expected %h", r.name(), o_branch_inst, r.inst.bits));
+      // the port register is loaded at the grant
+      if (r.issue < 0)
+        r.issue = cyc - 1;
       if (i_branch_ready) begin
         branch_prev_taken = 1;
         branch_valid_since = -1;
@@ -1640,10 +1694,19 @@ package tcu_tb_pkg;
         issue_count[PIPE_BRANCH]++;
         if (cyc >= window_start && window_start >= 0 && (window_end < 0 || cyc < window_end))
           window_count[PIPE_BRANCH]++;
-        foreach (fetch_q[t][k])
+        foreach (fetch_q[t][k]) begin
+          if (fetch_answer_live(fetch_q[t][k].taken, cyc))
+            continue;
           fetch_q[t][k].stale = 1;
+          if (stale_mode == 1)
+            fetch_q[t][k].word = prog[t].word(branch_target(r.inst.bits) + k);
+          else if (stale_mode == 2)
+            fetch_q[t][k].word = {rnd64(), rnd64()};
+        end
         if (i_fetch_valid && int'(i_fetch_thread) == t)
           fetch_at_transfer++;
+        if (o_fetch_req_valid && i_fetch_req_ready && int'(o_fetch_req_thread) == t)
+          stale_at_transfer++;
         fetch_pc[t] = branch_target(r.inst.bits);
       end
     endfunction
@@ -1673,6 +1736,8 @@ package tcu_tb_pkg;
           int fresh = 0;
           fetch_requests++;
           e.word = prog[t].word(fetch_pc[t]);
+          e.addr = fetch_pc[t];
+          e.taken = cyc;
           fetch_pc[t]++;
           if (fetch_delay_next[t].size() > 0)
             e.ready = cyc + fetch_delay_next[t].pop_front();
@@ -1853,6 +1918,10 @@ package tcu_tb_pkg;
       end
       if (best >= 0) begin
         fetch_entry e = fetch_q[best].pop_front();
+        if (e.stale)
+          stale_answers++;
+        else
+          prog[best].answered[e.addr] = cyc + 1;
         i_fetch_valid = 1;
         i_fetch_thread = 3'(best);
         i_fetch_data = e.word;
@@ -1900,9 +1969,10 @@ package tcu_tb_pkg;
 
       i_msg_valid = 0;
       if (responses.size() > 0 && responses[0].ready <= cyc + 1 && !responses[0].rec.hold &&
-          !chance(rsp_gap_percent)) begin
+          msg_credits > 0 && !chance(rsp_gap_percent)) begin
         pending_result res = responses[0];
         result_beat b = res.beats.pop_front();
+        msg_credits--;
         i_msg_valid = 1;
         i_msg_data = b.data;
         i_msg_thread = 3'(b.thread);
@@ -1920,6 +1990,7 @@ package tcu_tb_pkg;
         if (res.beats.size() == 0) begin
           res.rec.ret_cycle = cyc + 1;
           void'(responses.pop_front());
+          rsp_outstanding--;
         end
       end
 
@@ -1953,16 +2024,16 @@ package tcu_tb_pkg;
         i_branch_ready = chance(branch_ready_percent);
     endfunction
 
-    // Register writes as the core sees them: the register takes the write at the AXI edge after the
-    // transfer, and the core sees it one cycle later.
+    // Register writes as the core sees them: the register takes the write AXI_WRITE_EDGES axi_clk edges
+    // after the transfer, and the core sees it one cycle later.
     function void note_register_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int edge_cycle);
       if (addr[11:2] == 10'h002 && strb[0]) begin
         logic [31:0] next = {24'd0, data[7:0]};
         for (int t = 0; t < nthreads; t++) begin
           if (next[t] && !halt_value[t]) begin
-            halt_from[t].push_back(edge_cycle + 3);
+            halt_from[t].push_back(edge_cycle + 2 * AXI_WRITE_EDGES + 1);
           end else if (!next[t] && halt_value[t]) begin
-            halt_until[t].push_back(edge_cycle + 2);
+            halt_until[t].push_back(edge_cycle + 2 * AXI_WRITE_EDGES);
           end
         end
         halt_value = next & ((32'd1 << nthreads) - 1);
@@ -1976,19 +2047,30 @@ package tcu_tb_pkg;
       int edge_cycle = cyc + 1;
 
       if (axi_live) begin
+        if (w_pending)
+          w_edges++;
         if (o_awready !== o_wready)
           fail("awready and wready differ");
-        if (o_awready !== !w_pending)
-          fail($sformatf("awready %0d with %0s write response waiting", o_awready, w_pending ? "a" : "no"));
-        if (o_arready !== !r_pending)
-          fail($sformatf("arready %0d with %0s read response waiting", o_arready, r_pending ? "a" : "no"));
+        if (o_awready !== (!w_pending && !core_hold))
+          fail($sformatf("awready %0d with %0s write response waiting, core hold %0d", o_awready,
+                         w_pending ? "a" : "no", core_hold));
+        if (o_arready !== (!r_pending && !core_hold))
+          fail($sformatf("arready %0d with %0s read response waiting, core hold %0d", o_arready,
+                         r_pending ? "a" : "no", core_hold));
 
-        // write response
+        // write response, raised at the edge where the register took the write or refused it
         if (o_bvalid) begin
           if (!w_pending)
             fail("write response without a write");
           if (bvalid_seen && o_bresp != bresp_seen)
             fail("bresp changed while bvalid was high");
+          if (!bvalid_seen && w_edges != AXI_WRITE_EDGES + 1)
+            fail($sformatf("write answered %0d axi_clk edges after its transfer", w_edges - 1));
+          if (!bvalid_seen && core_reset_at(last_axi_edge - 1 - CONFIG_RESET_DELAY)) begin
+            axi_cur.discarded = 1;
+            if (o_bresp != 2'b10)
+              fail("write refused in a core reset was not answered SLVERR");
+          end
           bvalid_seen = 1;
           bresp_seen = o_bresp;
           if (i_bready) begin
@@ -2000,8 +2082,8 @@ package tcu_tb_pkg;
         end else begin
           if (bvalid_seen)
             fail("bvalid fell before bready");
-          if (w_pending && edge_cycle - w_transfer_edge > 4)
-            fail("no write response two AXI cycles after the write");
+          if (w_pending && w_edges > AXI_WRITE_EDGES)
+            fail($sformatf("no write response %0d axi_clk edges after the write", AXI_WRITE_EDGES));
         end
 
         // read response
@@ -2032,11 +2114,14 @@ package tcu_tb_pkg;
         ar_taken = i_arvalid && o_arready;
         if (aw_taken) begin
           w_pending = 1;
+          w_edges = 0;
           w_transfer_edge = edge_cycle;
           axi_cur.write_taken = 1;
           axi_cur.write_edge = edge_cycle;
           axi_writes++;
-          note_register_write(i_awaddr, i_wdata, i_wstrb, edge_cycle);
+          // a write taken in a core reset never shows on the issue side
+          if (core_live_next)
+            note_register_write(i_awaddr, i_wdata, i_wstrb, edge_cycle);
           i_awvalid = 0;
           i_wvalid = 0;
         end
@@ -2051,6 +2136,7 @@ package tcu_tb_pkg;
             (!axi_cur.is_read || axi_cur.read_done))
           axi_cur = null;
       end
+      last_axi_edge = edge_cycle;
 
       if (!axi_live_next) begin
         if (axi_cur != null)
@@ -2129,8 +2215,8 @@ package tcu_tb_pkg;
       end else if (core_rise < 0) begin
         core_rise = cyc;
       end
-      // the AXI slave leaves either reset on its own clock
-      if (!i_axi_rst_n || !i_rst_n) begin
+      // the AXI slave has its own reset and leaves it on its own clock
+      if (!i_axi_rst_n) begin
         axi_rise = -1;
         axi_edges = 0;
       end else if (axi_rise < 0) begin
@@ -2139,17 +2225,31 @@ package tcu_tb_pkg;
       end else if (axi_edge_now) begin
         axi_edges++;
       end
-      core_live = core_rise >= 0 && cyc >= core_rise + 2;
-      axi_live = core_live && axi_rise >= 0 && axi_edges >= 2;
+      core_live = core_rise >= 0 && cyc >= core_rise + RESET_RELEASE_EDGES;
+      axi_live = axi_rise >= 0 && axi_edges >= RESET_RELEASE_EDGES;
+      // the slave copies the core logic reset of the cycle before each axi_clk edge
+      if (axi_edge_now && core_reset_hist.size() > 0)
+        core_hold = core_reset_hist[core_reset_hist.size() - 1];
+      core_reset_hist.push_back(!core_live && cyc >= core_fall + RESET_ASSERT_EDGES);
+      if (core_reset_hist.size() > 16)
+        void'(core_reset_hist.pop_front());
+    endfunction
+
+    // Core logic reset in cycle c, for one of the last 16 cycles
+    function bit core_reset_at(int c);
+      int index = core_reset_hist.size() - 1 - (cyc - c);
+      if (index < 0 || index >= core_reset_hist.size())
+        fail($sformatf("core reset of cycle %0d asked in cycle %0d", c, cyc));
+      return core_reset_hist[index];
     endfunction
 
     // The same for cycle cyc + 1, once the pins for it are chosen
     function void track_next();
       int edges;
       axi_edge_next = en_hist.size() >= 2 && en_hist[en_hist.size() - 2] && !axi_edge_now;
-      core_live_next = i_rst_n && core_rise >= 0 && cyc + 1 >= core_rise + 2;
+      core_live_next = i_rst_n && core_rise >= 0 && cyc + 1 >= core_rise + RESET_RELEASE_EDGES;
       edges = (axi_rise >= 0) ? axi_edges + axi_edge_next : 0;
-      axi_live_next = core_live_next && i_axi_rst_n && i_rst_n && axi_rise >= 0 && edges >= 2;
+      axi_live_next = i_axi_rst_n && axi_rise >= 0 && edges >= RESET_RELEASE_EDGES;
     endfunction
 
     function void check_reset_outputs();
@@ -2161,8 +2261,11 @@ package tcu_tb_pkg;
         if (o_awready || o_wready || o_arready || o_bvalid || o_rvalid)
           fail("AXI ready or valid output high during reset");
       end
-      if (!core_live && cyc >= core_fall + 1 && cyc >= 1) begin
-        if (o_fetch_req_valid || o_op_valid[0] || o_op_valid[1] || o_send_valid || o_branch_valid)
+      if (core_hold && (o_awready || o_wready || o_arready))
+        fail("AXI ready output high while the core reset holds the port");
+      // registers take their reset values at the edge after the logic reset rises
+      if (!core_live && cyc >= core_fall + RESET_ASSERT_EDGES + 1 && cyc >= 1) begin
+        if (o_fetch_req_valid || o_op_valid[0] || o_op_valid[1] || o_send_valid || o_branch_valid || o_msg_credit)
           fail("valid output high in core reset");
         for (int t = 0; t < nthreads; t++)
           if (!o_dispatch_idle[t])
@@ -2170,19 +2273,18 @@ package tcu_tb_pkg;
       end
     endfunction
 
-    // Every AXI output changes only at an axi_clk edge, which the EU clock fixes; resets change them
-    // asynchronously.
+    // Every AXI output changes only at an axi_clk edge, which the EU clock fixes; the AXI reset changes them
+    // asynchronously, the core reset never does.
     function void check_axi_phase();
       logic [31:0] now;
       bit reset_near;
       now = {o_awready, o_wready, o_bvalid, o_bresp, o_arready, o_rvalid, o_rresp, o_rdata[22:0]} ^
             {23'd0, o_rdata[31:23]};
-      reset_near = !i_rst_n || !i_axi_rst_n || !pin_prev_core || !pin_prev_axi;
+      reset_near = !i_axi_rst_n || !pin_prev_axi;
       if (axi_out_valid && now != axi_out_prev && !(axi_edge_now && cyc % 2 == 0) && !reset_near && cyc > 4)
         fail("AXI output changed at a clk edge that is not an EU clock edge");
       axi_out_prev = now;
       axi_out_valid = 1;
-      pin_prev_core = i_rst_n;
       pin_prev_axi = i_axi_rst_n;
     endfunction
 
@@ -2258,6 +2360,7 @@ package tcu_tb_pkg;
         check_alu_port(0);
         check_alu_port(1);
         check_send_port();
+        check_msg_credit();
         check_branch_port();
       end
 
@@ -2286,7 +2389,7 @@ package tcu_tb_pkg;
         if (busy[t] || draining[t].size() > 0)
           return 0;
       return dispatch_q.size() == 0 && !i_dispatch_valid && results[0].size() == 0 && results[1].size() == 0 &&
-             responses.size() == 0;
+             responses.size() == 0 && msg_credits == MSG_CREDITS;
     endfunction
 
     function int idle_mask();

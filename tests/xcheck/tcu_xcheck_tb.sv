@@ -1,4 +1,5 @@
-// Four-state reset run: every control output must be 0 or 1 in the cycles after reset
+// Four-state reset run: every control output must be 0 or 1 in the cycles after reset, and the
+// logic resets behind the synchronizers change only at edges of their clocks
 `timescale 1ns/1ps
 
 module tcu_xcheck_tb;
@@ -7,6 +8,7 @@ module tcu_xcheck_tb;
   localparam real PERIOD_NS    = 1.176;
   localparam int  RESET_CYCLES = 8;
   localparam int  CHECK_CYCLES = 50;
+  localparam int  PULSE_CYCLES = 12;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -69,6 +71,7 @@ module tcu_xcheck_tb;
   logic [6:0]   msg_reg = '0;
   logic [31:0]  msg_be = '0;
   logic         msg_last = 1'b0;
+  logic         msg_credit;
 
   logic         branch_valid;
   logic         branch_ready = 1'b1;
@@ -147,6 +150,7 @@ module tcu_xcheck_tb;
     `CHECK_PORT(send_thread)
     `CHECK_PORT(send_token)
     `CHECK_PORT(send_last)
+    `CHECK_PORT(msg_credit)
     `CHECK_PORT(branch_valid)
     `CHECK_PORT(branch_thread)
     `CHECK_PORT(s_axi_awready)
@@ -155,6 +159,48 @@ module tcu_xcheck_tb;
     `CHECK_PORT(s_axi_arready)
     `CHECK_PORT(s_axi_rvalid)
     port_count = port_index;
+  endtask
+
+  // Logic reset changes away from a clock edge. The synchronous resets of the registers behind
+  // the synchronizers sample these nets at the edge, so a change between edges is a race.
+  realtime core_edge_time = -1.0;
+  realtime axi_edge_time = -1.0;
+  bit      edge_check = 1'b0;
+  int      reset_changes;
+  int      reset_races;
+
+  always @(posedge dut.core_clk) core_edge_time = $realtime;
+  always @(posedge dut.axi_clk) axi_edge_time = $realtime;
+
+  always @(dut.rst) begin
+    if (edge_check) begin
+      reset_changes++;
+      if ($realtime != core_edge_time) begin
+        $display("XCHECK core logic reset changed at %0.3f ns, between clk edges", $realtime);
+        reset_races++;
+      end
+    end
+  end
+
+  always @(dut.axi_rst) begin
+    if (edge_check) begin
+      reset_changes++;
+      if ($realtime != axi_edge_time) begin
+        $display("XCHECK AXI logic reset changed at %0.3f ns, between axi_clk edges", $realtime);
+        reset_races++;
+      end
+    end
+  end
+
+  // One pin low for a while, falling and rising a quarter period after a clk edge
+  task automatic pulse_reset(input bit core);
+    @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    if (core) rst_n = 1'b0; else axi_rst_n = 1'b0;
+    repeat (PULSE_CYCLES) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    if (core) rst_n = 1'b1; else axi_rst_n = 1'b1;
+    repeat (PULSE_CYCLES) @(posedge clk);
   endtask
 
   initial begin
@@ -173,6 +219,16 @@ module tcu_xcheck_tb;
       check_outputs(cycle);
     end
 
+    // the AXI reset alone, the core reset alone, then both
+    edge_check = 1'b1;
+    pulse_reset(1'b0);
+    pulse_reset(1'b1);
+    fork
+      pulse_reset(1'b0);
+      pulse_reset(1'b1);
+    join
+    edge_check = 1'b0;
+
     failed_ports = 0;
     for (int index = 0; index < port_count; index++) begin
       if (unknown_cycles[index] != 0) begin
@@ -182,16 +238,26 @@ module tcu_xcheck_tb;
       end
     end
 
-    if (failed_ports == 0) begin
-      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset", port_count, CHECK_CYCLES);
+    if (reset_changes < 8) begin
+      $display("XCHECK FAIL: only %0d logic reset changes seen in the reset pulses", reset_changes);
+      $fatal(1);
+    end
+    if (failed_ports == 0 && reset_races == 0) begin
+      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset, %0d logic reset changes all at clock edges",
+               port_count, CHECK_CYCLES, reset_changes);
       $finish;
     end
-    $display("XCHECK FAIL: %0d of %0d control outputs unknown after reset", failed_ports, port_count);
+    if (failed_ports != 0) begin
+      $display("XCHECK FAIL: %0d of %0d control outputs unknown after reset", failed_ports, port_count);
+    end
+    if (reset_races != 0) begin
+      $display("XCHECK FAIL: %0d of %0d logic reset changes between clock edges", reset_races, reset_changes);
+    end
     $fatal(1);
   end
 
   initial begin
-    #(PERIOD_NS * (RESET_CYCLES + CHECK_CYCLES + 20));
+    #(PERIOD_NS * (RESET_CYCLES + CHECK_CYCLES + 6 * PULSE_CYCLES + 30));
     $display("XCHECK FAIL: time-out");
     $fatal(1);
   end
