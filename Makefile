@@ -1,7 +1,6 @@
 # TCU block build
 
 SHELL       := bash
-NUM_CORES   ?= 4
 DESIGN_JSON ?= design.json
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
@@ -35,9 +34,11 @@ ORFS_RESULTS := build/orfs/results/asap7/tcu/base
 # goes on the command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Every stage's thread count is fixed (four, eight for the router), because a stage's stamp
+# holds its command line and a count given on make's command line would rerun the flow.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/orfs \
-    PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+    PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 \
     DESIGN_FILES="$(abspath $(DESIGN_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 .PHONY: synth
@@ -52,7 +53,7 @@ synth: tech
 FLOW_SETUP := flow/common.tcl flow/settings.tcl $(STAMPS)/tech.sha256
 # Stages before placement only report timing, so a new SDC reruns the flow from placement on.
 PLACE_SETUP := $(FLOW_SETUP) constraints/tcu_func.sdc
-RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
 .PHONY: floorplan taps pdn scan global_place repair_place place
 floorplan: synth

@@ -612,15 +612,22 @@ in-flight entries, the return queue entries and the staging registers. The
 gated registers follow the reset rule of the Resets section (DR-8). Every
 macro, clock gate, clock mux and synchronizer sits behind a wrapper.
 Our checks beyond sign-off are a shift simulation through all chains and a
-four-state simulation in which no control output is unknown after reset (both
-planned).
+four-state simulation in which no control output is unknown after reset.
+
+A gate in front of a few hundred registers would get a subtree of its own,
+and the tree builder clocks such a gate early by that subtree's delay, which
+its enable loses (about 240 ps in run r6). Before the tree is built, each
+gate but the AXI one is therefore split into clones of up to 12 registers,
+each placed among its group and driving it without buffers, so a gate's
+clock is early by the gate's own delay only. Only the register tree and the
+AXI branch are built by the tree builder.
 
 Threshold voltage
 -----------------
 
 The flops, the clock tree and the logic are mapped to LVT first. SLVT cells
 are allowed only where timing repair needs them, and they may be at most 35%
-of the cells, which a script of ours counts (planned). The macro's Liberty is
+of the cells, which ``make check-floorplan`` counts. The macro's Liberty is
 typical only, so we derate it by 10% at all corners.
 
 Sizes and margins

@@ -5,17 +5,25 @@ PYTHON  ?= python3
 
 .PHONY: cts route eco finish gds views
 
-cts: place
-	scripts/stage.sh cts $(FLOW_DIR)/cts.odb flow/cts.tcl $(PLACE_SETUP) $(STAMPS)/placed.sha256 \
-	    -- $(RUN_OPENROAD) flow/cts.tcl
+# Each corner is repaired in a session of its own: setup at the slow corner with the tree,
+# then hold at the fast corner.
+cts: stitch
+	CTS_STEP=tree scripts/stage.sh cts_tree $(FLOW_DIR)/cts_tree.odb flow/cts.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/stitched.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
+	CTS_STEP=hold scripts/stage.sh cts $(FLOW_DIR)/cts.odb flow/cts.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/cts_tree.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
 
 route: cts
 	scripts/stage.sh route $(FLOW_DIR)/route.odb flow/route.tcl $(PLACE_SETUP) $(STAMPS)/cts.sha256 \
 	    -- $(RUN_OPENROAD) flow/route.tcl
 
+# Hold at the fast corner first, then setup, slew and capacitance at the slow corner, each
+# routed again before the next
 eco: route
-	scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco.tcl $(PLACE_SETUP) $(STAMPS)/route.sha256 \
-	    -- $(RUN_OPENROAD) flow/eco.tcl
+	ECO_STEP=hold scripts/stage.sh eco_hold $(FLOW_DIR)/eco_hold.odb flow/eco.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/route.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
+	ECO_STEP=setup scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco_hold.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
 
 finish: eco
 	scripts/stage.sh final $(FLOW_DIR)/final.odb flow/finish.tcl $(PLACE_SETUP) $(STAMPS)/eco.sha256 \
@@ -48,3 +56,21 @@ views: finish
 	    FINISH_STEP=views VIEW_CORNER=$$corner scripts/stage.sh views_$$corner $(FLOW_DIR)/views/tcu_$$corner.lib \
 	        flow/finish.tcl $(PLACE_SETUP) $(STAMPS)/final.sha256 -- $(RUN_OPENROAD) flow/finish.tcl || exit 1; \
 	done
+
+# Sign-off
+# The sign-off command judges the final layout in both modes and every corner. The project's
+# own scripts then check what it does not: the floorplan and scan targets on the final
+# database, the GDS layers, the shift simulation of the final netlist, the four-state reset
+# run and the throughput at five and seven threads. Every step runs even when one before it
+# failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/tcu
+
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	CHECK_DB=$(FLOW_DIR)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-gds-layers || status=1; \
+	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS) $(SCAN_DIR)/final_shift || status=1; \
+	$(MAKE) --no-print-directory xcheck bench-threads || status=1; \
+	exit $$status

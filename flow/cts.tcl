@@ -1,4 +1,8 @@
 # Clock tree and post-tree timing repair
+# CTS_STEP=tree builds the tree and repairs setup at the slow corner, CTS_STEP=hold repairs
+# hold at the fast corner. Each corner has a session of its own, because with both loaded
+# OpenSTA gives the AXI clock the other corner's latency up to its gate, and hold repair
+# then chased 150 ps misses that do not exist.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -6,15 +10,59 @@ if {[info exists ::env(FLOW_DIR)]} {
     file mkdir $flow_dir/reports $flow_dir/pictures
 }
 set start_time [clock seconds]
+set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 
-# Slow and fast corners
-# The macro has a typical view only, so it serves both corners under the SDC's 10% derate.
-define_corners slow fast
-foreach file $liberty_files {
-    read_liberty -corner slow $file
-    read_liberty -corner fast [string map {_SS_ _FF_} $file]
+if {$step eq "hold"} {
+    # The macro has a typical view only, so it serves the fast corner under the SDC's 10% derate.
+    foreach file $liberty_files {
+        read_liberty [string map {_SS_ _FF_} $file]
+    }
+    read_db $flow_dir/cts_tree.odb
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    set_dont_use $dont_use_cells
+    set_dont_use $repair_vt_cells
+    set_layer_parasitics
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+
+    # Hold repair
+    # Setup is not checked here. At the fast corner it has room to spare anyway, and the
+    # check after every buffer took a second each, because it updates the arrivals from every
+    # port that has a reference register. Setup is repaired again at the slow corner after
+    # global routing.
+    # The repair is capped like the setup repair, because thousands of scan links miss hold.
+    report_checks -path_delay min -group_path_count 500 -format end > $flow_dir/reports/cts.hold_before_repair.txt
+    report_checks -path_delay min -group_path_count 3 >> $flow_dir/reports/cts.hold_before_repair.txt
+    set hold_margin 5.0
+    set hold_iterations 1000
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_iterations $hold_iterations \
+        -max_utilization [expr {100 * $max_utilization}] -verbose
+    set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+    detailed_placement
+    check_placement -verbose -report_file_name $flow_dir/reports/cts.check.txt
+    estimate_parasitics -placement
+
+    report_clock_skew -hold > $flow_dir/reports/cts.fast.clock.txt
+    report_clock_latency >> $flow_dir/reports/cts.fast.clock.txt
+    report_checks -path_delay min -group_path_count 20 -format end > $flow_dir/reports/cts.hold.txt
+    report_checks -path_delay min -group_path_count 3 >> $flow_dir/reports/cts.hold.txt
+    finish_stage cts
+
+    set figures [format "%-8s hold WNS %7.1f TNS %9.1f ps (fast)  skew %5.1f ps  latency %5.1f ps  hold buffers %d  cells %d  %d s" \
+        cts [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
+        [expr {1e12 * [sta::worst_clk_skew_cmd hold 0]}] [mean_clock_arrival clk] $hold_buffers \
+        [llength [$block getInsts]] [expr {[clock seconds] - $start_time}]]
+    puts $figures
+    set channel [open $flow_dir/reports/figures.txt a]
+    puts $channel $figures
+    close $channel
+    exit
 }
-read_db $flow_dir/placed.odb
+
+read_libraries
+read_db $flow_dir/stitched.odb
 read_constraints $sdc_file
 set_dont_use $dont_use_cells
 set_dont_use $repair_vt_cells
@@ -39,15 +87,124 @@ foreach inst $macros {
     $iterm disconnect
 }
 
+# Clock gate clones
+# A gate that clocks a few hundred registers gets a subtree of two or three buffer levels, and
+# the tree builder clocks the gate that much earlier than its registers, about 240 ps here.
+# The enable, launched at the registers' arrival, lost all of it (run r6). Each large gate is
+# split into clones that sit among groups of its registers and drive them without a subtree,
+# so a gate's clock is early by its own delay only. The AXI clock gate stays whole, because
+# axi_clk is defined on its output.
+set gate_group_size 12
+set axi_gate u_axi_clock_gate.u_gate.u_icg
+set split_gates 0
+set gate_clones 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {![string match ICG* [$master getName]] || $name eq $axi_gate} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set sink_count [llength $sinks]
+    if {$sink_count <= $gate_group_size} continue
+    set groups [expr {($sink_count + $gate_group_size - 1) / $gate_group_size}]
+
+    # k-means on the register locations, seeded evenly along the registers sorted by x
+    set sorted [lsort -integer -index 1 $sinks]
+    set centers {}
+    for {set g 0} {$g < $groups} {incr g} {
+        lappend centers [lrange [lindex $sorted [expr {(2 * $g + 1) * $sink_count / (2 * $groups)}]] 1 2]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set members [lrepeat $groups {}]
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set best 0
+            set best_distance inf
+            set g 0
+            foreach center $centers {
+                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                if {$distance < $best_distance} {
+                    set best $g
+                    set best_distance $distance
+                }
+                incr g
+            }
+            lset members $best [concat [lindex $members $best] [list $sink]]
+        }
+        set moved_centers {}
+        set g 0
+        foreach group $members {
+            if {[llength $group]} {
+                set sum_x 0
+                set sum_y 0
+                foreach sink $group {
+                    incr sum_x [lindex $sink 1]
+                    incr sum_y [lindex $sink 2]
+                }
+                lappend moved_centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            } else {
+                lappend moved_centers [lindex $centers $g]
+            }
+            incr g
+        }
+        if {$moved_centers eq $centers} break
+        set centers $moved_centers
+    }
+
+    # The first group keeps the gate itself.
+    set clock_net [[$inst findITerm CLK] getNet]
+    set enable_net [[$inst findITerm ENA] getNet]
+    set test_net [[$inst findITerm SE] getNet]
+    set g 0
+    foreach group $members center $centers {
+        incr g
+        if {![llength $group]} continue
+        lassign $center x y
+        if {$g == 1} {
+            $inst setLocation $x $y
+            continue
+        }
+        set clone [odb::dbInst_create $block $master ${name}_clone_$g]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        [$clone findITerm CLK] connect $clock_net
+        [$clone findITerm ENA] connect $enable_net
+        [$clone findITerm SE] connect $test_net
+        set clone_net [odb::dbNet_create $block [$gated_net getName]_clone_$g]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        incr gate_clones
+    }
+    incr split_gates
+}
+utl::info FLW 44 "split $split_gates clock gates into groups of up to $gate_group_size registers, adding $gate_clones clones"
+
+# The enable nets now reach every clone of their gate and are buffered before the tree.
+estimate_parasitics -placement
+repair_design -max_utilization [expr {100 * $max_utilization}]
+detailed_placement
+
 # Tree
 # The tree builder finds no timing path through a gate whose output carries a generated
 # clock, so it would take the AXI clock gate for a sink with no subtree and pad it with
 # delay buffers. axi_clk is taken away while the tree is built and comes back with the SDC.
+# Only the register tree and the AXI branch are built. Every other gate drives its group
+# directly, and the tree builder would otherwise hang a subtree under each clone.
 delete_generated_clock [get_clocks axi_clk]
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set axi_gated_net [[[$block findInst $axi_gate] findITerm GCLK] getNet]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -clk_nets [list [$root_net getName] [$axi_gated_net getName]]
 
 # Clock port buffers
 # The tree builder moves the mux to the middle of its sinks, so the ports' weak drivers would
@@ -75,7 +232,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 
-# Nets of the ungated register tree, each with its driver's arrival at the slow corner
+# Nets of the ungated register tree, each with its driver's arrival
 set tree {}
 set queue [list $root_net]
 while {[llength $queue]} {
@@ -98,18 +255,23 @@ while {[llength $queue]} {
 # Macro clock pins on the tree
 # Each macro gets a clock buffer beside its clock pin, fed from the register tree net whose
 # arrival, with the wire and that buffer added, comes closest to the register mean less the
-# advance. The buffer keeps the pin's 25 fF off the tree. A second pass corrects the guess
-# for the buffer by the arrival measured in the first.
+# advance. The buffer keeps the pin's 25 fF off the tree. Later passes correct the guess
+# for the buffer by the arrival measured in the pass before, and take the register mean
+# again, since the new loads on the tree move it. A macro within 8 ps of its target stays.
+# The plan's 60 ps advance left every macro input 30 to 96 ps of spare hold at the fast
+# corner, while 1,460 write and address inputs missed setup, so the advance is 30 ps.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_clock_advance 60.0
+set macro_clock_advance 30.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - $macro_clock_advance}]
 set buffer_delay {}
 set choice {}
-foreach pass {1 2} {
+set settled {}
+foreach pass {1 2 3 4} {
+    set register_mean [mean_clock_arrival clk]
+    set target [expr {$register_mean - $macro_clock_advance}]
     foreach inst $macros {
         set name [$inst getName]
+        if {[dict exists $settled $name]} continue
         set iterm [$inst findITerm clk]
         set pin_box [$iterm getBBox]
         set pin_x [expr {[$pin_box xCenter] + round(1.0 * $dbu)}]
@@ -144,52 +306,75 @@ foreach pass {1 2} {
         [$buffer findITerm A] connect $net
     }
     estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk]
     foreach inst $macros {
         set name [$inst getName]
         lassign [dict get $choice $name] net arrival distance
         set buffer_name [string map {. _ [ {} ] {} \\ {}} $name]_clock_buffer
         set measured [get_property [get_pins $buffer_name/Y] arrival_max_rise]
         dict set buffer_delay $name [expr {$measured - $arrival - 1.7e-3 * $distance * $distance}]
-        if {$pass == 2} {
-            utl::info FLW 41 [format "%s/clk from %s through %s, %.0f um away" $name [$net getName] $buffer_name $distance]
+        set macro_arrival [get_property [get_pins [string map {\\ {}} $name]/clk] arrival_max_rise]
+        if {abs($register_mean - $macro_arrival - $macro_clock_advance) < 8.0} {
+            dict set settled $name 1
         }
     }
 }
-
-set channel [open $flow_dir/reports/cts.macro_clock.txt w]
-puts $channel [format "register mean arrival at the slow corner %.1f ps, target advance %.1f ps" $register_mean $macro_clock_advance]
-foreach corner {slow fast} {
-    puts $channel [format "%s corner: clk registers %.1f ps, axi_clk registers %.1f ps" $corner \
-        [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+foreach inst $macros {
+    lassign [dict get $choice [$inst getName]] net arrival distance
+    utl::info FLW 41 [format "%s/clk from %s, %.0f um away" [$inst getName] [$net getName] $distance]
 }
+
+set register_mean [mean_clock_arrival clk]
+set channel [open $flow_dir/reports/cts.macro_clock.txt w]
+puts $channel [format "slow corner: clk registers %.1f ps, axi_clk registers %.1f ps, macro target advance %.1f ps" \
+    $register_mean [mean_clock_arrival axi_clk] $macro_clock_advance]
 foreach cell [get_cells -hierarchical -filter "ref_name == $macro_master"] {
-    set pin [get_pins [get_full_name $cell]/clk]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]
     puts $channel [format "%-45s arrival %7.1f ps  advance %6.1f ps" [get_full_name $cell] $arrival [expr {$register_mean - $arrival}]]
 }
 close $channel
 
-# Setup and hold repair at both corners
-set hold_margin 5.0
+# Timing of the tree before repair
+report_wns > $flow_dir/reports/cts_tree.before_repair.txt
+report_tns >> $flow_dir/reports/cts_tree.before_repair.txt
+report_checks -path_delay max -group_path_count 50 -format end >> $flow_dir/reports/cts_tree.before_repair.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $flow_dir/reports/cts_tree.before_repair.txt
+
+# Setup repair
+# With clock reconvergence pessimism removal on, every move took minutes on this design,
+# because the required times were updated across the whole tree. Setup is repaired with
+# it off, and the allowance below stands in for the common-path credit that it would give.
+set crpr_allowance 30.0
+# A pass over every failing endpoint takes hours on this design, so each repair is capped and
+# what is left goes on to the next stage.
+set repair_iterations 4000
+set vt_cells {}
+foreach cell [get_lib_cells $repair_vt_cells] {
+    set barred 0
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern [get_name $cell]]} { set barred 1 }
+    }
+    if {!$barred} { lappend vt_cells $cell }
+}
 set cells_before [llength [$block getInsts]]
-repair_setup
+set sta_crpr_enabled 0
+unset_dont_use $vt_cells
+repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
+    -max_utilization [expr {100 * $max_utilization}] -verbose
+set_dont_use $vt_cells
+set sta_crpr_enabled 1
 set cells_after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] -verbose
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
-utl::info FLW 43 "setup repair added [expr {$cells_after_setup - $cells_before}] cells, hold repair $hold_buffers buffers"
 
 detailed_placement
-check_placement -verbose -report_file_name $flow_dir/reports/cts.check.txt
+check_placement -verbose -report_file_name $flow_dir/reports/cts_tree.check.txt
 estimate_parasitics -placement
 
 # Clock reports
-report_clock_skew -setup > $flow_dir/reports/cts.clock.txt
-report_clock_skew -hold >> $flow_dir/reports/cts.clock.txt
-report_clock_latency >> $flow_dir/reports/cts.clock.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $flow_dir/reports/cts.hold.txt
-report_checks -path_delay min -scenes fast -group_path_count 3 >> $flow_dir/reports/cts.hold.txt
-
-finish_stage cts
+report_clock_skew -setup > $flow_dir/reports/cts.slow.clock.txt
+report_clock_latency >> $flow_dir/reports/cts.slow.clock.txt
+global_connect
+write_db $flow_dir/cts_tree.odb
+report_stage cts_tree
 
 # Stage figures
 set cells 0
@@ -200,12 +385,9 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  hold WNS %7.1f TNS %9.1f ps (fast)  skew %5.1f ps  latency %5.1f ps  hold buffers %d  SLVT %.1f%% of %d  %d s" \
-    cts [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}] \
-    [expr {1e12 * [sta::worst_clk_skew_cmd setup 0]}] [mean_clock_arrival clk slow] $hold_buffers \
+set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  skew %5.1f ps  latency %5.1f ps  setup repair cells %d  SLVT %.1f%% of %d  %d s" \
+    cts_tree [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_clk_skew_cmd setup 0]}] [mean_clock_arrival clk] [expr {$cells_after_setup - $cells_before}] \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
 puts $figures
 set channel [open $flow_dir/reports/figures.txt a]

@@ -1,4 +1,6 @@
 # Timing, electrical and DRC ECO on the routed database
+# ECO_STEP=hold repairs hold at the fast corner on the routed database, ECO_STEP=setup then
+# repairs setup, slew and capacitance at the slow corner. Each step routes its changes again.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -6,40 +8,43 @@ if {[info exists ::env(FLOW_DIR)]} {
     file mkdir $flow_dir/reports $flow_dir/pictures
 }
 set start_time [clock seconds]
-
-# Slow and fast corners, with the routed layout's parasitics
-define_corners slow fast
-foreach file $liberty_files {
-    read_liberty -corner slow $file
-    read_liberty -corner fast [string map {_SS_ _FF_} $file]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "hold"}]
+if {$step eq "hold"} {
+    set input route
+    set output eco_hold
+    set drc_report $flow_dir/reports/route.drc.rpt
+    foreach file $liberty_files {
+        read_liberty [string map {_SS_ _FF_} $file]
+    }
+} elseif {$step eq "setup"} {
+    set input eco_hold
+    set output eco
+    set drc_report $flow_dir/reports/eco_hold.drc.rpt
+    read_libraries
+} else {
+    utl::error FLW 82 "ECO_STEP must be hold or setup, not $step"
 }
-read_db $flow_dir/route.odb
+
+# Routed layout and its parasitics
+read_db $flow_dir/$input.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_dont_use $dont_use_cells
 set_dont_use $repair_vt_cells
 set_layer_parasitics
 source $platform_dir/fastroute.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
-}
+read_spef $flow_dir/$input.spef
 set block [ord::get_db_block]
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
 
-# Items left by the route stage
+# Items left by the stage before
 proc electrical_violations {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     return [regexp -all -line {VIOLATED\s*$} [utl::teeStringEnd]]
 }
-proc stage_timing {} {
-    return [list [expr {1e12 * [sta::worst_slack_scene $::slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $::slow max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $::fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $::fast min]}]]
-}
 set drc_nets {}
-set channel [open $flow_dir/reports/route.drc.rpt]
 set markers 0
+set channel [open $drc_report]
 foreach line [split [read $channel] \n] {
     if {[regexp {^\s*violation type} $line]} { incr markers }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
@@ -49,30 +54,54 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-lassign [stage_timing] setup_wns setup_tns hold_wns hold_tns
+set drc_nets [lsort -unique $drc_nets]
+set side [expr {$step eq "hold" ? "min" : "max"}]
+set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
+set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
 set electrical [electrical_violations]
-set before [format "before: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d electrical, %d DRC markers on %d nets" \
-    $setup_wns $setup_tns $hold_wns $hold_tns $electrical $markers [llength [lsort -unique $drc_nets]]]
-utl::info FLW 60 $before
+set before [format "%s before: WNS %.1f TNS %.1f ps, %d electrical, %d DRC markers on %d nets" \
+    $step $wns $tns $electrical $markers [llength $drc_nets]]
+utl::info FLW 80 $before
 
-# Cell state before the repair
-set hold_margin 5.0
 set previous {}
 foreach inst [$block getInsts] {
     dict set previous [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Repair
-# The repair sees the extracted parasitics first and global-route estimates on the nets it changes.
+# The repair sees the extracted parasitics first and global-route estimates on the nets
+# that it changes.
 global_route -start_incremental
-if {$electrical > 0} {
-    repair_design -max_utilization [expr {100 * $max_utilization}]
-}
-if {$setup_wns < 0} {
-    repair_setup
-}
-if {$hold_wns < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] -verbose
+if {$step eq "hold"} {
+    set hold_margin 5.0
+    if {$wns < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] -verbose
+    }
+} else {
+    if {$electrical > 0} {
+        repair_design -max_utilization [expr {100 * $max_utilization}]
+    }
+    if {$wns < 0} {
+        # Without clock reconvergence pessimism removal, as in the earlier stages
+        set crpr_allowance 30.0
+        # A pass over every failing endpoint takes hours on this design, so each repair is capped and
+        # what is left goes on to the next stage.
+        set repair_iterations 4000
+        set vt_cells {}
+        foreach cell [get_lib_cells $repair_vt_cells] {
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern [get_name $cell]]} { set barred 1 }
+            }
+            if {!$barred} { lappend vt_cells $cell }
+        }
+        set sta_crpr_enabled 0
+        unset_dont_use $vt_cells
+        repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
+            -max_utilization [expr {100 * $max_utilization}] -verbose
+        set_dont_use $vt_cells
+        set sta_crpr_enabled 1
+    }
 }
 
 # Only new and resized cells move in legalization.
@@ -89,7 +118,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Nets to route again: those on changed or moved cells, and those under DRC markers
+# Nets to route again: those on new, resized or moved cells, and those under DRC markers
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
@@ -101,7 +130,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
 }
-foreach name [lsort -unique $drc_nets] {
+foreach name $drc_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set nets $name $net }
 }
@@ -109,24 +138,23 @@ foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 61 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/eco.congestion.rpt
+utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
 set_thread_count 8
-detailed_route -output_drc $flow_dir/reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
 
-finish_stage eco
+finish_stage $output
 
-# Figures on the new extraction
+# Figures on a new extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco.spef
-}
-lassign [stage_timing] setup_wns setup_tns hold_wns hold_tns
+write_spef $flow_dir/$output.spef
+read_spef $flow_dir/$output.spef
+set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
+set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
 set electrical [electrical_violations]
 set cells 0
 set slvt 0
@@ -136,12 +164,12 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  hold WNS %7.1f TNS %9.1f ps (fast)  electrical %d  DRC %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
-    eco $setup_wns $setup_tns $hold_wns $hold_tns $electrical $violations $changed \
+set figures [format "%-8s %s WNS %7.1f TNS %9.1f ps (%s)  electrical %d  DRC %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+    $output $step $wns $tns [expr {$step eq "hold" ? "fast" : "slow"}] $electrical $violations $changed \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
 puts $before
 puts $figures
 set channel [open $flow_dir/reports/figures.txt a]
-puts $channel "eco      $before"
+puts $channel "$output  $before"
 puts $channel $figures
 close $channel

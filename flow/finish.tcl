@@ -1,5 +1,9 @@
 # Fill, final database and netlist, parasitics and hand-off views
-# FINISH_STEP=views VIEW_CORNER=slow|fast|typical writes one corner's timing model instead.
+# FINISH_STEP=final fills the ECO result and writes the final views at the slow corner.
+# FINISH_STEP=views VIEW_CORNER=slow|fast|typical times the final layout at one corner and
+# writes that corner's timing model, with the slow one also the LEF, SDC and pin order.
+# Every corner has a session of its own, because with several loaded every timing model
+# gets the slow clock-to-output and the AXI clock the wrong latency.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -8,11 +12,10 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 set start_time [clock seconds]
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
-set corner_views {slow SS fast FF typical TT}
+set reports $flow_dir/reports
 
 if {$step eq "views"} {
-    # Hand-off views, one corner a session
-    # With several corners loaded, every model would get the slow corner's clock-to-output.
+    set corner_views {slow SS fast FF typical TT}
     set corner $::env(VIEW_CORNER)
     if {![dict exists $corner_views $corner]} {
         utl::error FLW 70 "VIEW_CORNER must be one of [dict keys $corner_views]"
@@ -21,30 +24,53 @@ if {$step eq "views"} {
         read_liberty [string map [list _SS_ _[dict get $corner_views $corner]_] $file]
     }
     read_db $flow_dir/final.odb
-
-    # write_timing_model counts the input driver into every arc, the clock port's too, so the
-    # model is written from a copy of the SDC without set_driving_cell.
+    set ::clock_tree_built 1
     set views $flow_dir/views
     file mkdir $views
+
+    # Timing model
+    # write_timing_model counts the input driver into every arc, the clock port's too, so
+    # the model is written from a copy of the SDC without set_driving_cell. The driver only
+    # moves every register's clock by the same amount, so the port budgets keep their
+    # reference registers.
     set channel [open $sdc_file]
     set constraints [read $channel]
     close $channel
-    set removed [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
-    if {$removed != 1} {
-        utl::error FLW 71 "expected one set_driving_cell line in $sdc_file, found $removed"
+    if {[llength [regexp -all -inline -line {^set_driving_cell .*$} $constraints]] != 1} {
+        utl::error FLW 71 "expected one set_driving_cell line in $sdc_file"
     }
+    regexp -line {^set_driving_cell .*$} $constraints driver
+    regsub -line {^set_driving_cell .*$} $constraints {} constraints
     set channel [open $views/tcu_model.sdc w]
     puts $channel $constraints
     close $channel
-    set ::clock_tree_built 1
     read_constraints $views/tcu_model.sdc
-    read_spef $flow_dir/final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-    set_clock_latency -source 0 [all_clocks]
+    read_spef $flow_dir/final.spef
     write_timing_model -library_name tcu_$corner -cell_name tcu $views/tcu_$corner.lib
+    # The kit ships one RC model, so every corner's parasitics are the same extraction.
+    file copy -force $flow_dir/final.spef $views/tcu_$corner.spef
+
+    # Timing of the final layout at this corner, with the SDC's driver back
+    eval $driver
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/final.$corner.timing.txt
+    report_checks -path_delay min -group_path_count 20 -format end >> $reports/final.$corner.timing.txt
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} >> $reports/final.$corner.timing.txt
+    report_checks -path_delay min -group_path_count 2 >> $reports/final.$corner.timing.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final.$corner.timing.txt
+    report_clock_skew -setup >> $reports/final.$corner.timing.txt
+    report_clock_skew -hold >> $reports/final.$corner.timing.txt
+    set figures [format "final %-7s setup WNS %7.1f TNS %9.1f ps  hold WNS %7.1f TNS %9.1f ps  skew %5.1f ps  latency %5.1f ps  (extracted)" \
+        $corner [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+        [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
+        [expr {1e12 * [sta::worst_clk_skew_cmd setup 0]}] [mean_clock_arrival clk]]
+    puts $figures
+    set channel [open $reports/figures.txt a]
+    puts $channel $figures
+    close $channel
 
     if {$corner eq "slow"} {
         write_abstract_lef -bloat_occupied_layers $views/tcu.lef
-        write_sdc -no_timestamp $views/tcu.sdc
+        file copy -force $sdc_file $views/tcu.sdc
 
         # Pin order, each edge from its south or west end
         set block [ord::get_db_block]
@@ -80,12 +106,7 @@ if {$step eq "views"} {
     exit
 }
 
-# Slow and fast corners
-define_corners slow fast
-foreach file $liberty_files {
-    read_liberty -corner slow $file
-    read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_libraries
 read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -96,7 +117,7 @@ set block [ord::get_db_block]
 # Plain fillers only, because decaps placed next to routed wires can break M1 spacing.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fill_cells
-check_placement -verbose -report_file_name $flow_dir/reports/final.check.txt
+check_placement -verbose -report_file_name $reports/final.check.txt
 
 # Final database, layout and netlist
 # They are written before extraction, which drops the router's patches.
@@ -118,33 +139,18 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $flow_dir/final.v
 
 # Parasitics
-# The kit ships one RC model, so both corners' files hold the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef $flow_dir/final_$corner.spef
-    read_spef -corner $corner $flow_dir/final_$corner.spef
-}
+write_spef $flow_dir/final.spef
+read_spef $flow_dir/final.spef
 
-# Reports on the extracted layout
-set reports $flow_dir/reports
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final.setup.txt
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} >> $reports/final.setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final.hold.txt
-report_checks -path_delay min -scenes fast -group_path_count 3 >> $reports/final.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.txt
-report_clock_skew -setup > $reports/final.clock.txt
-report_clock_skew -hold >> $reports/final.clock.txt
-report_clock_latency >> $reports/final.clock.txt
 report_cell_usage > $reports/final.cells.txt
 report_stage final
 
 # README picture, kept small
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 420 -display_option {{Instances/Physical/*} false} -display_option {{Misc/Scale bar} true} \
-    $flow_dir/pictures/layout.png
+save_image -width 420 -display_option {{Instances/Physical/*} false} $flow_dir/pictures/layout.png
 
-# Stage figures
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -153,12 +159,8 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  hold WNS %7.1f TNS %9.1f ps (fast)  skew %5.1f ps  latency %5.1f ps  SLVT %.1f%% of %d  %d s  (extracted)" \
-    final [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}] \
-    [expr {1e12 * [sta::worst_clk_skew_cmd setup 0]}] [mean_clock_arrival clk slow] \
+set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  SLVT %.1f%% of %d  %d s  (extracted)" \
+    final [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
 puts $figures
 set channel [open $reports/figures.txt a]

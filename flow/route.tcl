@@ -1,4 +1,6 @@
-# Global route, timing repair on its parasitics, antennas and detailed route
+# Global route, setup repair on its parasitics, antennas and detailed route
+# The session loads the slow corner alone. Hold is repaired at the fast corner in sessions
+# of their own, before this stage and in the ECO after it.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -7,12 +9,7 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 set start_time [clock seconds]
 
-# Slow and fast corners
-define_corners slow fast
-foreach file $liberty_files {
-    read_liberty -corner slow $file
-    read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_libraries
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -35,9 +32,27 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
-set hold_margin 5.0
-repair_setup
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] -verbose
+# Setup repair
+# It runs without clock reconvergence pessimism removal, which made every move take minutes
+# on this design. The allowance stands in for the common-path credit.
+set crpr_allowance 30.0
+# A pass over every failing endpoint takes hours on this design, so each repair is capped and
+# what is left goes on to the next stage.
+set repair_iterations 4000
+set vt_cells {}
+foreach cell [get_lib_cells $repair_vt_cells] {
+    set barred 0
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern [get_name $cell]]} { set barred 1 }
+    }
+    if {!$barred} { lappend vt_cells $cell }
+}
+set sta_crpr_enabled 0
+unset_dont_use $vt_cells
+repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
+    -max_utilization [expr {100 * $max_utilization}] -verbose
+set_dont_use $vt_cells
+set sta_crpr_enabled 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -67,12 +82,9 @@ write_guides $flow_dir/route.guide
 write_db $flow_dir/global_route.odb
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 600 -display_option {{Heat Maps/Routing Congestion} true} $flow_dir/pictures/route.congestion.png
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $flow_dir/reports/global_route.timing.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $flow_dir/reports/global_route.timing.txt
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-utl::info FLW 51 [format "global route: overflow %d, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $overflow \
-    [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+report_checks -path_delay max -group_path_count 20 -format end > $flow_dir/reports/global_route.timing.txt
+utl::info FLW 51 [format "global route: overflow %d, setup WNS %.1f ps, TNS %.1f ps (slow)" $overflow \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 if {$overflow > 0} {
     utl::error FLW 52 "global route overflows in $overflow cells, see $congestion_report"
 }
@@ -99,9 +111,7 @@ finish_stage route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
-}
+read_spef $flow_dir/route.spef
 
 # Stage figures
 set cells 0
@@ -112,9 +122,8 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  hold WNS %7.1f TNS %9.1f ps (fast)  overflow %d  DRC %d  antenna nets %d  SLVT %.1f%% of %d  %d s  (extracted)" \
-    route [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}] \
+set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  overflow %d  DRC %d  antenna nets %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+    route [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     $overflow $violations $antenna_nets [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
 puts $figures
 set channel [open $flow_dir/reports/figures.txt a]

@@ -2,9 +2,14 @@ include = "signoff/tcu.limits.toml"
 design = "design.json"
 patience = 4
 
+# stage names the database under judgement; an earlier one (-D stage=cts) serves for trial
+# runs of the logic and function checks while the back end is still running
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -34,3 +39,54 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Each scan chain crosses once from a free to a gated clock branch through a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch per scan chain, open while scan_clk is low, added at stitching"
+
+# Register bits that read as zero in every register, and the responses' low bit, which is
+# zero for both OKAY and SLVERR
+[[allow]]
+what = "constant_output"
+names = [
+    "s_axi_bresp[0]", "s_axi_rdata[6]", "s_axi_rdata[7]", "s_axi_rdata[9]",
+    "s_axi_rdata[11]", "s_axi_rdata[13]", "s_axi_rdata[15]", "s_axi_rdata[18]",
+    "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+    "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[27]", "s_axi_rdata[29]",
+    "s_axi_rdata[31]", "s_axi_rresp[0]",
+]
+reason = "the specification's register map reads these bits as zero, and the slave answers only OKAY or SLVERR"
+
+# Byte addressing below the word, write data above the widest register field (six bits) and
+# the upper byte strobes
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+    "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
+    "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+    "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+    "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+    "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+    "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+    "s_axi_wstrb[3]",
+]
+reason = "registers are word-addressed and hold at most six bits, all in the lowest byte"
+
+# Reset pins, asserted asynchronously and released by their domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_first_stage", "u_core_reset_sync.u_second_stage"]
+modes = ["func"]
+reason = "core reset pin: asynchronous assertion, release synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.u_first_stage", "u_axi_reset_sync.u_second_stage"]
+modes = ["func"]
+reason = "AXI reset pin: asynchronous assertion, release synchronized on axi_clk"

@@ -79,8 +79,8 @@ committed.
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make test-check-floorplan test-xcheck test-gds-layers` | each own check rejects its bad input from `tests/cases/` |
 
-A stage reruns only when the content of its inputs changes. Thread counts are pinned
-(`NUM_CORES`, default 4), so a run repeats exactly.
+A stage reruns only when the content of its inputs or its command line changes. Thread counts
+are pinned in the stage scripts (four, eight for detailed routing), so a run repeats exactly.
 
 ## Open items
 
