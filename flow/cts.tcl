@@ -31,13 +31,15 @@ if {$step eq "hold"} {
     # check after every buffer took a second each, because it updates the arrivals from every
     # port that has a reference register. Setup is repaired again at the slow corner after
     # global routing.
-    # The repair is capped like the setup repair, because thousands of scan links miss hold.
+    # Thousands of endpoints miss hold after the tree, and the repair did not converge in half an
+    # hour (run r7). It is capped by the buffers it may add, since -max_iterations does not bound
+    # a hold repair, and the rest is left to the ECO on the routed database.
     report_checks -path_delay min -group_path_count 500 -format end > $flow_dir/reports/cts.hold_before_repair.txt
     report_checks -path_delay min -group_path_count 3 >> $flow_dir/reports/cts.hold_before_repair.txt
     set hold_margin 5.0
-    set hold_iterations 1000
+    set hold_buffer_percent 2
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_iterations $hold_iterations \
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent \
         -max_utilization [expr {100 * $max_utilization}] -verbose
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
     detailed_placement

@@ -28,6 +28,9 @@ module tcu_operand_seq
 );
 
   // instruction under way
+  // Synthesis would recode this as a one-hot state machine, and the sign-off comparison
+  // with the RTL then fails on it, so it keeps its binary encoding.
+  (* fsm_encoding = "none" *)
   logic [1:0]                pipe;
   logic [5:0][REG_BITS-1:0]  regs;
   logic [3:0]                remaining;

@@ -16,7 +16,11 @@ r2    first placement of r1        placed       -5.1     -5.1      n/a    n/a   
 r3    ABC area script, SLVT repair placed       +7.9     0         n/a    n/a       n/a   17,488     129,256
 r4    scan chains stitched         stitched     +10.3    0         n/a    n/a       n/a   17,692     129,936
 r5    clock tree trials            cts repair   -210     n/a       n/a    n/a       n/a   n/a        n/a
+r6    gate clones, trees compared  cts          -318     -78,700   n/a    n/a       n/a   n/a        n/a
+r7    review fixes, first pass     global route -109.5   -43,119   -121.0 271,422   n/a   18,376     133,133
+r8    channel width and density    global place n/a      n/a       n/a    162,651   n/a   n/a        n/a
 ===== ============================ ============ ======== ========= ====== ========= ===== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
-:doc:`r3_area_synthesis`, :doc:`r4_scan_stitch`, :doc:`r5_cts_trials`.
+:doc:`r3_area_synthesis`, :doc:`r4_scan_stitch`, :doc:`r5_cts_trials`, :doc:`r6_clock_gate_clones`,
+:doc:`r7_first_pass`, :doc:`r8_congestion`.

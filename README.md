@@ -9,27 +9,28 @@ metal M1 to M7 and runs at 850 MHz (1,176 ps).
 
 ![Placed TCU, run r3](runs/r3_placed.png)
 
-The block is **not signed off**. It has been placed and its scan chains stitched; the clock tree
-stage has not converged yet (run r5), so there is no routed database, GDS or sign-off verdict. The
-table says what has been measured so far and by which run.
+The block is **not signed off**. The RTL of commit 1f8c567 has been placed, its scan chains stitched and its
+clock tree built (runs r6 and r7), but global routing overflows over the macro field (run r7), so
+there is no routed database, GDS or full sign-off verdict yet. The table says what has been
+measured so far and by which run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | WNS +7.9 ps, TNS 0 after detailed placement (ideal clocks) | r3 |
-| hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | WNS -109.5 ps, TNS -43.1 ns after the clock tree and a capped repair (estimated wires); +7.2 ps with ideal clocks after placement | r7 |
+| hold at FF | 8 ps uncertainty | 8,602 endpoints miss after the tree (WNS -121.0 ps); repair not converged | r7 |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
-| scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains of 1,277 to 1,278 flops stitched by location; a 256-bit pattern shifts through every chain in simulation; shift timing not yet judged | r4 |
-| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; judged by the early sign-off, slack not yet with a tree | CI |
+| scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains of 1,277 to 1,278 flops stitched by location; a pattern shifts through every chain of the stitched netlist in simulation; shift timing not yet judged | r4, r7 |
+| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; judged by the early sign-off; slack not yet on a routed layout | CI |
 | operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 (also at five and seven threads) | bench `test=workload`, `scripts/bench_threads.sh` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
-| SLVT share | at most 35% of cells | 117 of 129,256 cells (0.09%) | r3 |
-| outline | height 1.4 times width, 52% starting utilization | 214.272 x 299.970 um (1.3999), 52.0% | r3 |
+| SLVT share | at most 35% of cells | 1,112 of 133,133 cells (0.8%) after the tree | r7 |
+| outline | height 1.4 times width, 52% starting utilization | 213.948 x 299.430 um (1.3995), 52.0%; RTL freeze not yet declared, so the width is still derived from the synthesized area | r7 |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | blockages in place, `make check-floorplan` passes | r3 |
 | layers | M1 to M7 only | derived seven-layer technology; no routing yet | |
 | grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.6% | r3 |
 | static IR drop | at most 2.5% per rail | not measured | |
-| placed cells | about 50,000 | 129,256: a miss, see runs/r1_first_synthesis.rst | r3 |
+| placed cells | about 50,000 | 129,392 after placement: a miss, see runs/r1_first_synthesis.rst | r7 |
 
 ## Documents
 
