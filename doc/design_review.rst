@@ -140,7 +140,8 @@ that has not been made yet.
      - high
      - The FPU and EM read buses are chained from column A to B to C
        through the channels, so 1,024 read bits cross each column.
-     - global route of the placed floorplan (planned)
+     - global routing of run r7 fails it: an overflow of 271,422, mostly
+       horizontal over columns B and C (runs r7 and r8)
    * - DR-15
      - 3,168 macro inputs that need 55 ps of hold, scan-shift hold and the
        clock tree put placed cells at 66,000 to 76,000.
@@ -148,7 +149,8 @@ that has not been made yet.
      - The estimate is recounted (queues, r0 buffer, scan flop area), the
        macro clock pins are hung on the register tree about 60 ps early,
        and the thread count is chosen from the first count.
-     - first synthesis cell count, run r1; hold buffers after the tree (planned)
+     - first synthesis cell count, run r1; after the tree 8,602 endpoints
+       miss hold at FF and the capped repair has not converged (run r7)
    * - DR-16
      - The macro field and the east strip need 3 x 33.25 + 3 x 15 + 55 =
        199.75 um against a core 191.4 um wide.

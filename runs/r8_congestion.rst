@@ -56,8 +56,18 @@ four threads meets, and over the middle row, whose vertical routing cells
 have a capacity of 10. M4 also showed a local overflow of 182 tracks at the
 turned macros' pins, which lie along a horizontal edge on a horizontal layer.
 
+A second row arrangement, with the south row's pins turned to the south
+band so that each band faces one row at most, reached 341,372, now mostly
+vertical (M3 and M5) where the read chain and the thread logic cross the
+rows.
+
+Two columns of six macros at the west edge, with a 24 um channel and a density
+of 0.50, so that only one column stands between the other and the logic,
+reached 260,478, now led by vertical overflow on M3 in the channel and along
+the columns.
+
 The channel and density changes fall well short of a routable placement, and
-turning the field into rows as tried here does no better. The next step is an
+none of the other arrangements tried here does better. The next step is an
 arrangement in which each band of logic serves one row or column of macro
 pins and the east-west buses get a band that no macro blocks, judged the same
 way at global routing.

@@ -72,7 +72,8 @@ committed.
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
-| `make cts route eco finish gds views` | the back-end stages; written, not yet run to the end (run r5) |
+| `make cts route eco finish gds views` | the back-end stages; run to global routing, which overflows (runs r7 and r8) |
+| `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout; not yet run to the end |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
 | `make bench-threads` | the workload at five and seven threads |
@@ -87,3 +88,17 @@ are pinned in the stage scripts (four, eight for detailed routing), so a run rep
 
 Every miss stands in `signoff/pending` with its figure and cause. The design is flat, so there is
 no cross-level timing to add.
+
+- Global routing overflows over the macro field (run r7: 271,422). Wider channels and a lower
+  density reduce it to about 157,000 (run r8), so the macro field has to be arranged anew before
+  detailed routing, GDS and the full sign-off can run.
+- After the clock tree, setup misses by 109.5 ps at SS and 8,602 endpoints miss hold at FF on
+  estimated wires (run r7). The tree's gate clones still arrive early, because the tree builder
+  cannot see below them.
+- The sign-off `rtl` check failed on the operand sequencers' recoded state register (run r7); the
+  RTL now keeps that register's encoding, which has not been resynthesized yet.
+- RTL freeze is not declared, so `flow/settings.tcl` still derives the die width from the
+  synthesized area (213.948 um for the current RTL).
+- Own checks not yet run on a final layout: the floorplan check, the GDS layer check and the scan
+  shift simulation of the final netlist. The shift simulation passes on the stitched netlist of
+  run r7.
