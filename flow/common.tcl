@@ -42,7 +42,7 @@ proc load_stage {stage} {
     set_layer_parasitics
 }
 
-proc repair_setup {} {
+proc repair_setup {{after_tree 0}} {
     set vt_cells {}
     foreach cell [get_lib_cells $::repair_vt_cells] {
         set name [get_name $cell]
@@ -53,7 +53,21 @@ proc repair_setup {} {
         if {!$barred} { lappend vt_cells $cell }
     }
     unset_dont_use $vt_cells
-    repair_timing -setup -setup_margin $::setup_margin -max_utilization [expr {100 * $::max_utilization}] -verbose
+    if {$after_tree} {
+        # With clock reconvergence pessimism removal on, every move took minutes on this design,
+        # because the required times were updated across the whole tree. Setup is repaired with
+        # it off, and the allowance stands in for the common-path credit that it would give. A
+        # pass over every failing endpoint takes hours, so the repair is capped and what is left
+        # goes on to the next stage.
+        set crpr_allowance 30.0
+        set repair_iterations 4000
+        set ::sta_crpr_enabled 0
+        repair_timing -setup -setup_margin [expr {$::setup_margin - $crpr_allowance}] -skip_buffer_removal \
+            -max_iterations $repair_iterations -max_utilization [expr {100 * $::max_utilization}] -verbose
+        set ::sta_crpr_enabled 1
+    } else {
+        repair_timing -setup -setup_margin $::setup_margin -max_utilization [expr {100 * $::max_utilization}] -verbose
+    }
     set_dont_use $vt_cells
 }
 

@@ -343,28 +343,8 @@ report_checks -path_delay max -group_path_count 50 -format end >> $flow_dir/repo
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $flow_dir/reports/cts_tree.before_repair.txt
 
 # Setup repair
-# With clock reconvergence pessimism removal on, every move took minutes on this design,
-# because the required times were updated across the whole tree. Setup is repaired with
-# it off, and the allowance below stands in for the common-path credit that it would give.
-set crpr_allowance 30.0
-# A pass over every failing endpoint takes hours on this design, so each repair is capped and
-# what is left goes on to the next stage.
-set repair_iterations 4000
-set vt_cells {}
-foreach cell [get_lib_cells $repair_vt_cells] {
-    set barred 0
-    foreach pattern $dont_use_cells {
-        if {[string match $pattern [get_name $cell]]} { set barred 1 }
-    }
-    if {!$barred} { lappend vt_cells $cell }
-}
 set cells_before [llength [$block getInsts]]
-set sta_crpr_enabled 0
-unset_dont_use $vt_cells
-repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
-    -max_utilization [expr {100 * $max_utilization}] -verbose
-set_dont_use $vt_cells
-set sta_crpr_enabled 1
+repair_setup 1
 set cells_after_setup [llength [$block getInsts]]
 
 detailed_placement

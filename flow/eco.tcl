@@ -82,25 +82,7 @@ if {$step eq "hold"} {
         repair_design -max_utilization [expr {100 * $max_utilization}]
     }
     if {$wns < 0} {
-        # Without clock reconvergence pessimism removal, as in the earlier stages
-        set crpr_allowance 30.0
-        # A pass over every failing endpoint takes hours on this design, so each repair is capped and
-        # what is left goes on to the next stage.
-        set repair_iterations 4000
-        set vt_cells {}
-        foreach cell [get_lib_cells $repair_vt_cells] {
-            set barred 0
-            foreach pattern $dont_use_cells {
-                if {[string match $pattern [get_name $cell]]} { set barred 1 }
-            }
-            if {!$barred} { lappend vt_cells $cell }
-        }
-        set sta_crpr_enabled 0
-        unset_dont_use $vt_cells
-        repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
-            -max_utilization [expr {100 * $max_utilization}] -verbose
-        set_dont_use $vt_cells
-        set sta_crpr_enabled 1
+        repair_setup 1
     }
 }
 

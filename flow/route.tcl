@@ -33,26 +33,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 # Setup repair
-# It runs without clock reconvergence pessimism removal, which made every move take minutes
-# on this design. The allowance stands in for the common-path credit.
-set crpr_allowance 30.0
-# A pass over every failing endpoint takes hours on this design, so each repair is capped and
-# what is left goes on to the next stage.
-set repair_iterations 4000
-set vt_cells {}
-foreach cell [get_lib_cells $repair_vt_cells] {
-    set barred 0
-    foreach pattern $dont_use_cells {
-        if {[string match $pattern [get_name $cell]]} { set barred 1 }
-    }
-    if {!$barred} { lappend vt_cells $cell }
-}
-set sta_crpr_enabled 0
-unset_dont_use $vt_cells
-repair_timing -setup -setup_margin [expr {$setup_margin - $crpr_allowance}] -skip_buffer_removal -max_iterations $repair_iterations \
-    -max_utilization [expr {100 * $max_utilization}] -verbose
-set_dont_use $vt_cells
-set sta_crpr_enabled 1
+repair_setup 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
