@@ -66,6 +66,12 @@ of 0.50, so that only one column stands between the other and the logic,
 reached 260,478, now led by vertical overflow on M3 in the channel and along
 the columns.
 
+Opening the gap between the two threads of each column from 7 to 30 um, so
+that a horizontal channel free of macros crosses the field, gave 223,224
+(and 219,327 with 14 um between a thread's two macros as well), with 24 um
+channels and a density of 0.45, against 162,651 without it. Both drew a local
+vertical overflow of more than 120 tracks on M3.
+
 The channel and density changes fall well short of a routable placement, and
 none of the other arrangements tried here does better. The next step is an
 arrangement in which each band of logic serves one row or column of macro

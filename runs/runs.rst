@@ -18,7 +18,7 @@ r4    scan chains stitched         stitched     +10.3    0         n/a    n/a   
 r5    clock tree trials            cts repair   -210     n/a       n/a    n/a       n/a   n/a        n/a
 r6    gate clones, trees compared  cts          -318     -78,700   n/a    n/a       n/a   n/a        n/a
 r7    review fixes, first pass     global route -109.5   -43,119   -121.0 271,422   n/a   18,376     133,133
-r8    channel width and density    global place n/a      n/a       n/a    162,651   n/a   n/a        n/a
+r8    channel width and density    global place n/a      n/a       n/a    156,676   n/a   n/a        n/a
 ===== ============================ ============ ======== ========= ====== ========= ===== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
