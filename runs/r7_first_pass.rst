@@ -74,4 +74,9 @@ structure, crossings, equivalence, gate simulation and size checks pass. Its
 sequencers, have next states that differ from the RTL in its random runs
 (the register ``pipe[0]`` of each sequencer has a counterexample). The gate
 simulation of every bench run passes on both netlists, so the difference lies
-outside what the bench reaches. Its cause has not been found.
+outside what the bench reaches. Synthesis had recoded that register as a
+one-hot state machine (yosys's fsm pass; ``fsm_detect`` finds no other
+register in the design). With the register marked ``fsm_encoding = "none"``
+and the RTL synthesized again (113,724 cells), ``rtl`` and ``equiv`` pass on
+the netlist of its floorplan database, with 96 of 66,463 compare points
+resting on 20,000 random cycles rather than a proof.

@@ -95,8 +95,10 @@ no cross-level timing to add.
 - After the clock tree, setup misses by 109.5 ps at SS and 8,602 endpoints miss hold at FF on
   estimated wires (run r7). The tree's gate clones still arrive early, because the tree builder
   cannot see below them.
-- The sign-off `rtl` check failed on the operand sequencers' recoded state register (run r7); the
-  RTL now keeps that register's encoding, which has not been resynthesized yet.
+- The sign-off `rtl` check failed on the operand sequencers' recoded state register (run r7). The
+  RTL now keeps that register's binary encoding; on the resynthesized netlist, read from its
+  floorplan database, `rtl` and `equiv` pass, with 96 of 66,463 compare points resting on random
+  cycles rather than a proof.
 - RTL freeze is not declared, so `flow/settings.tcl` still derives the die width from the
   synthesized area (213.948 um for the current RTL).
 - Own checks not yet run on a final layout: the floorplan check, the GDS layer check and the scan
