@@ -538,6 +538,16 @@ FPU and EM write data runs west from the queue heads in the east strip. The
 send read bus runs down the channels to the south band, and message-return
 and r0 write data run along the channels from the south and north bands.
 
+This arrangement does not route as it stands. In run r7 global routing
+overflowed by 271,422, mostly in the horizontal direction over columns B and
+C, which only M6 can cross, and the crossing wires bunch at the heights of
+the macro pins and the bank logic instead of spreading over the column. The
+arrangements tried in run r8 (wider channels, a lower placement density,
+rows of turned macros, two tall columns and a horizontal channel through the
+field) brought it down to 156,676 at best. The macro field is therefore
+still open, and its next arrangement is judged at global routing before the
+rest of the flow runs.
+
 The north-east corner holds a 12 x 12 um keep-out for the GPU's thermal
 sensor and process-monitor oscillator. It has a placement blockage and
 routing blockages on M1 to M5, no pin, and the cell rails and M5 straps stop
