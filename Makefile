@@ -136,7 +136,7 @@ ci:
 	$(MAKE) ci-place
 	$(MAKE) early
 	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) bench-threads
+	$(MAKE) bench-threads test-bench-threads
 	$(MAKE) xcheck test-xcheck test-gds-layers
 
 include flow/own_checks.mk

@@ -47,7 +47,7 @@ gds: finish
 	GDS_ALLOW_EMPTY='fakeram7_.*' scripts/stage.sh gds $(FLOW_DIR)/final.gds $(STAMPS)/final.sha256 $(FLOW_DIR)/klayout.lyt \
 	    -- $(KLAYOUT) -zz -rd design_name=tcu -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(CELL_GDS)" \
 	    -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
-	    -rd layer_map=$(TECH_DIR)/asap7_m7.map -r $(FLOW_HOME)/util/def2stream.py
+	    -rd layer_map=$(abspath $(TECH_DIR))/asap7_m7.map -r $(FLOW_HOME)/util/def2stream.py
 
 # Hand-off views: a timing model for each corner, each in a session of its own, and with the
 # slow one the abstract LEF, the SDC and the pin order

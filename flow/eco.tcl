@@ -121,9 +121,17 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
 }
-foreach name $drc_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set nets $name $net }
+# Nets under markers are routed afresh only while they are few. With thousands, a fresh route
+# costs as much as the router's first pass, so they keep their wires and the router's repair
+# passes work on the markers in place.
+set fresh_marker_limit 2000
+if {$markers <= $fresh_marker_limit} {
+    foreach name $drc_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set nets $name $net }
+    }
+} else {
+    utl::warn FLW 84 "$markers DRC markers, more than $fresh_marker_limit: their nets keep their wires"
 }
 foreach net [dict values $nets] {
     set wire [$net getWire]
@@ -132,8 +140,10 @@ foreach net [dict values $nets] {
 utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
-set_thread_count 12
-detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -verbose 1
+# As in the route stage, the router's iterations are capped, here at two for each step.
+set eco_iterations 2
+set_thread_count 14
+detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -droute_end_iter $eco_iterations -verbose 1
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
 

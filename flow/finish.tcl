@@ -114,8 +114,10 @@ set_layer_parasitics
 set block [ord::get_db_block]
 
 # Filler cells
-# Plain fillers only, because decaps placed next to routed wires can break M1 spacing.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decaps placed next to routed wires can break M1 spacing. The
+# placer fills each gap with its neighbours' threshold flavour, so both flavours in use are
+# given (with LVT alone it stops at the first SLVT cell, DPL-0050).
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 check_placement -verbose -report_file_name $reports/final.check.txt
 

@@ -1,8 +1,8 @@
-# Four-state reset run and GDS layer check, with their failing cases
+# Four-state reset run, GDS layer check and the workload judge, with their failing cases
 
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers
+.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers test-bench-threads
 
 # Four-state reset run
 
@@ -53,3 +53,19 @@ test-gds-layers:
 	grep -q "no such file" $(GDS_CASES)/missing.log || { echo "check-gds-layers passed a missing file"; exit 1; }
 	grep -q "is not readable" $(GDS_CASES)/truncated.log || { echo "check-gds-layers passed a truncated file"; exit 1; }
 	@echo "check-gds-layers rejects the M8, missing and truncated cases"
+
+# Workload judge at five and seven threads (scripts/bench_threads.sh): a rate below its goal, a
+# figure that is not a count with another missing, and a bench failure each fail.
+BENCH_CASES := build/own/bench_threads_cases
+
+test-bench-threads:
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)
+	! scripts/bench_threads.sh --judge tests/cases/bench_threads_low_fpu.txt > $(BENCH_CASES)/low_fpu.log
+	! scripts/bench_threads.sh --judge tests/cases/bench_threads_bad_figure.txt > $(BENCH_CASES)/bad_figure.log
+	! scripts/bench_threads.sh --judge tests/cases/bench_threads_bench_fail.txt > $(BENCH_CASES)/bench_fail.log
+	grep -q "fpu_issue_per_kcycle 499, goal at least 500" $(BENCH_CASES)/low_fpu.log || { echo "bench judge passed a rate below its goal"; exit 1; }
+	grep -q "FIGURE em_issue_per_kcycle missing or not a count" $(BENCH_CASES)/bad_figure.log || { echo "bench judge passed a figure that is not a count"; exit 1; }
+	grep -q "FIGURE branch_issue_per_kcycle missing" $(BENCH_CASES)/bad_figure.log || { echo "bench judge passed a missing figure"; exit 1; }
+	grep -q "workload run" $(BENCH_CASES)/bench_fail.log || { echo "bench judge passed a failed bench"; exit 1; }
+	@echo "the workload judge rejects the low-rate, unreadable-figure and failed-bench cases"

@@ -81,13 +81,19 @@ if {$step eq "global"} {
 }
 
 # Detailed route
-# The router runs alone, so it takes twelve threads where the other stages take four. Its
+# The router runs alone, so it takes fourteen threads where the other stages take four. Its
 # layers come from set_routing_layers.
 read_guides $flow_dir/route.guide
 # The global step stops on any overflow, so this one starts from none.
 set overflow 0
-set_thread_count 12
-detailed_route -output_drc $flow_dir/reports/route.drc.rpt -drc_report_iter_step 10 -verbose 1
+# Iterations are capped. On this placement the router leaves about 50,000 violations after
+# three iterations of 25 to 45 minutes each (run r10), so an open count would not reach GDS
+# in a working day. The markers left stand in the DRC report, the ECO routes their nets
+# again, and sign-off counts what remains.
+set route_iterations 4
+set_thread_count 14
+detailed_route -output_drc $flow_dir/reports/route.drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_iterations -verbose 1
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
 

@@ -3,6 +3,38 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Judge one workload log: the bench's verdict and each issue-rate goal of the specification
+# (FPU and EM at least 500, send and branch at least 1 per 1,000 cycles). A missing or
+# unreadable figure fails.
+judge_log() {
+  local label=$1 log=$2 ok=0 goal name minimum value
+  if ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
+    grep -m 3 "BENCH FAIL" "$log" || tail -5 "$log"
+    echo "FAIL $label: workload run"
+    return 1
+  fi
+  grep "^FIGURE" "$log" || true
+  for goal in fpu_issue_per_kcycle:500 em_issue_per_kcycle:500 send_issue_per_kcycle:1 branch_issue_per_kcycle:1; do
+    name="${goal%%:*}"
+    minimum="${goal##*:}"
+    value="$(awk -v name="$name" '$1 == "FIGURE" && $2 == name { print $3 }' "$log")"
+    if ! [[ "$value" =~ ^[0-9]+$ ]]; then
+      echo "FAIL $label: FIGURE $name missing or not a count: '$value'"
+      ok=1
+    elif [ "$value" -lt "$minimum" ]; then
+      echo "FAIL $label: $name $value, goal at least $minimum"
+      ok=1
+    fi
+  done
+  return $ok
+}
+
+# scripts/bench_threads.sh --judge LOG judges a log alone (the failing cases in tests/cases)
+if [ "${1:-}" = "--judge" ]; then
+  judge_log "$2" "$2" && echo "PASS $2"
+  exit $?
+fi
+
 counts="${*:-5 7}"
 out=build/tb/threads
 mkdir -p "$out"
@@ -38,27 +70,7 @@ for count in $counts; do
     continue
   fi
   timeout 600 "$dir/obj/tcu_tb" +test=workload +period_ns=1.176 > "$log" 2>&1 || true
-  if ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
-    grep -m 3 "BENCH FAIL" "$log" || tail -5 "$log"
-    echo "FAIL $count threads: workload run"
-    status=1
-    continue
-  fi
-  grep "^FIGURE" "$log"
-
-  # goals of the specification: FPU and EM at least 500, send and branch at least 1 per 1,000 cycles
-  for goal in fpu_issue_per_kcycle:500 em_issue_per_kcycle:500 send_issue_per_kcycle:1 branch_issue_per_kcycle:1; do
-    name="${goal%%:*}"
-    minimum="${goal##*:}"
-    value="$(awk -v name="$name" '$1 == "FIGURE" && $2 == name { print $3 }' "$log")"
-    if [ -z "$value" ]; then
-      echo "FAIL $count threads: no FIGURE $name"
-      status=1
-    elif [ "$value" -lt "$minimum" ]; then
-      echo "FAIL $count threads: $name $value, goal at least $minimum"
-      status=1
-    fi
-  done
+  judge_log "$count threads" "$log" || status=1
 done
 
 if [ "$status" -eq 0 ]; then

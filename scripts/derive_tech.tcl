@@ -88,7 +88,13 @@ foreach entry [split $entries ";"] {
     }
     if {$layer in $removed} continue
     lappend map_entries "'$entry'"
-    set purpose [dict get {"" NET,SPNET,VIA PIN PIN,LEFPIN LABEL NAME} $purpose]
+    # A label entry names the layer and purpose that it labels, after the key word NAME, as
+    # KLayout's map files want it; written as a purpose of its layer, the pin names are lost.
+    if {$purpose eq "LABEL"} {
+        lappend map_lines [format "%-10s %-16s %4d %4d" NAME $layer/PIN $number $datatype]
+        continue
+    }
+    set purpose [dict get {"" NET,SPNET,VIA PIN PIN,LEFPIN} $purpose]
     if {$layer in {BOUNDARY DIEAREA GATE COMP}} { set purpose ALL }
     lappend map_lines [format "%-10s %-16s %4d %4d" $layer $purpose $number $datatype]
 }

@@ -88,10 +88,10 @@ committed.
 | `make bench-threads` | the workload at five and seven threads |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
-| `make test-check-floorplan test-xcheck test-gds-layers` | each own check rejects its bad input from `tests/cases/` |
+| `make test-check-floorplan test-xcheck test-gds-layers test-bench-threads` | each own check rejects its bad input from `tests/cases/` |
 
 A stage reruns only when the content of its inputs or its command line changes. Thread counts
-are pinned in the stage scripts (four, twelve for detailed routing), so a run repeats exactly.
+are pinned in the stage scripts (four, fourteen for detailed routing), so a run repeats exactly.
 
 ## Open items
 
