@@ -1,12 +1,11 @@
 Design review
 =============
 
-The design plan was reviewed before any design work. Three readers who had no
-part in it were given only the requirements and the plan, and each looked for
-one kind of failure: ordinary operation, limits and mode changes, and budgets.
-They worked concrete cases through the plan cycle by cycle, recomputed its
-budgets and reported only faults that they could show with a failing case.
-The plan was then fixed. Each finding below keeps its failing case, its
+The design plan was reviewed before any design work, from the requirements
+and the plan alone, for three kinds of failure: ordinary operation, limits and
+mode changes, and budgets. Concrete cases were worked through the plan cycle
+by cycle, its budgets were recomputed, and only faults shown by a failing case
+were kept. The plan was then fixed. Each finding below keeps its failing case, its
 severity, the fix now in the design and the test or run that covers it.
 "directed" means a directed run of the testbench, and "planned" marks a run
 that has not been made yet.

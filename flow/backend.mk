@@ -66,11 +66,13 @@ views: finish
 # run and the throughput at five and seven threads. Every step runs even when one before it
 # failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/tcu
+# SIGNOFF_ARGS=--record adds the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: gds views
 	status=0; \
-	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(FLOW_DIR)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-gds-layers || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS) $(SCAN_DIR)/final_shift || status=1; \

@@ -1,6 +1,14 @@
 # Timing, electrical and DRC ECO on the routed database
-# ECO_STEP=hold repairs hold at the fast corner on the routed database, ECO_STEP=setup then
-# repairs setup, slew and capacitance at the slow corner. Each step routes its changes again.
+# ECO_STEP=hold repairs hold at the fast corner on the routed database and its extraction,
+# ECO_STEP=setup then repairs setup, slew and capacitance at the slow corner and routes the
+# result. Each corner has a session of its own, as in the tree stage.
+#
+# The ECO routes once, in the setup step. This router begins every run with three passes that
+# rip up and route every net again (its iterations 0 to 2), however few nets changed, so each
+# detailed_route costs a whole routing (about 25 minutes a pass here, run r11). The hold step
+# therefore only removes the wires of the nets that it changes, and the setup step judges
+# its paths on global-route estimates, then routes in detail with the same iteration cap as
+# the route stage.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -12,14 +20,12 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "hold"}]
 if {$step eq "hold"} {
     set input route
     set output eco_hold
-    set drc_report $flow_dir/reports/route.drc.rpt
     foreach file $liberty_files {
         read_liberty [string map {_SS_ _FF_} $file]
     }
 } elseif {$step eq "setup"} {
     set input eco_hold
     set output eco
-    set drc_report $flow_dir/reports/eco_hold.drc.rpt
     read_libraries
 } else {
     utl::error FLW 82 "ECO_STEP must be hold or setup, not $step"
@@ -34,34 +40,42 @@ set_dont_use $repair_vt_cells
 set_layer_parasitics
 source $platform_dir/fastroute.tcl
 source flow/route_layers.tcl
-read_spef $flow_dir/$input.spef
 set block [ord::get_db_block]
-
+if {$step eq "hold"} {
+    # The hold step's starting figures are those of the extracted wires.
+    read_spef $flow_dir/$input.spef
+}
 # Items left by the stage before
 proc electrical_violations {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     return [regexp -all -line {VIOLATED\s*$} [utl::teeStringEnd]]
 }
-set drc_nets {}
 set markers 0
-set channel [open $drc_report]
+set channel [open $flow_dir/reports/route.drc.rpt]
 foreach line [split [read $channel] \n] {
     if {[regexp {^\s*violation type} $line]} { incr markers }
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend drc_nets $name }
-        }
-    }
 }
 close $channel
-set drc_nets [lsort -unique $drc_nets]
-set side [expr {$step eq "hold" ? "min" : "max"}]
-set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
-set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
-set electrical [electrical_violations]
-set before [format "%s before: WNS %.1f TNS %.1f ps, %d electrical, %d DRC markers on %d nets" \
-    $step $wns $tns $electrical $markers [llength $drc_nets]]
+proc starting_figures {step markers source} {
+    set side [expr {$step eq "hold" ? "min" : "max"}]
+    set ::wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
+    set ::electrical [electrical_violations]
+    return [format "%s before: WNS %.1f TNS %.1f ps (%s), %d electrical, %d DRC markers from the route stage" \
+        $step $::wns $tns $source $::electrical $markers]
+}
+set before {}
+if {$step eq "hold"} {
+    set before [starting_figures $step $markers extracted]
+    utl::info FLW 80 $before
+}
+
+# Both steps repair on global-route estimates: some nets have no wires in the setup step, and
+# the repairs' own estimates of the nets that they change come from the global route.
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+set before [string trim "$before; [starting_figures $step $markers estimated]" "; "]
 utl::info FLW 80 $before
 
 set previous {}
@@ -70,14 +84,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The repair sees the extracted parasitics first and global-route estimates on the nets
-# that it changes.
-global_route -start_incremental
 if {$step eq "hold"} {
+    global_route -start_incremental
     set hold_margin 5.0
     # As in the tree stage, the repair is capped by the buffers it may add, and reaching the
-    # cap (RSZ-0060) only ends it.
-    set hold_buffer_percent 2
+    # cap (RSZ-0060) only ends it. Here each buffer takes about a second (run r11), and the
+    # misses that remain come from the gated registers' clock skew, so the cap is half a
+    # percent of the cells.
+    set hold_buffer_percent 0.5
     if {$wns < $hold_margin && [catch {repair_timing -hold -hold_margin $hold_margin \
                                           -max_buffer_percent $hold_buffer_percent \
                                           -max_utilization [expr {100 * $max_utilization}] -verbose} message]} {
@@ -87,6 +101,7 @@ if {$step eq "hold"} {
         utl::warn FLW 83 "hold repair stopped at its cap of $hold_buffer_percent% new buffers"
     }
 } else {
+    global_route -start_incremental
     if {$electrical > 0} {
         repair_design -max_utilization [expr {100 * $max_utilization}]
     }
@@ -109,7 +124,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Nets to route again: those on new, resized or moved cells, and those under DRC markers
+# Nets on new, resized or moved cells lose their wires.
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
@@ -121,31 +136,46 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
 }
-# Nets under markers are routed afresh only while they are few. With thousands, a fresh route
-# costs as much as the router's first pass, so they keep their wires and the router's repair
-# passes work on the markers in place.
-set fresh_marker_limit 2000
-if {$markers <= $fresh_marker_limit} {
-    foreach name $drc_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { dict set nets $name $net }
-    }
-} else {
-    utl::warn FLW 84 "$markers DRC markers, more than $fresh_marker_limit: their nets keep their wires"
-}
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets lose their wires"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
-# As in the route stage, the router's iterations are capped, here at two for each step.
-set eco_iterations 2
+if {$step eq "hold"} {
+    # Figures on the global-route estimates of the changed nets; the routing follows in the
+    # setup step.
+    estimate_parasitics -global_routing
+    set wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
+    finish_stage $output
+    report_checks -path_delay min -group_path_count 20 -format end > $flow_dir/reports/eco_hold.hold.txt
+    set figures [format "%-8s hold WNS %7.1f TNS %9.1f ps (fast, estimated)  changed cells %d  nets unrouted %d  %d s" \
+        $output $wns $tns $changed [dict size $nets] [expr {[clock seconds] - $start_time}]]
+    puts $before
+    puts $figures
+    set channel [open $flow_dir/reports/figures.txt a]
+    puts $channel "$output  $before"
+    puts $channel $figures
+    close $channel
+    exit
+}
+
+# Detailed route
+# Iterations 0 to 3: the three passes that route every net and one that repairs markers.
+set eco_iterations 3
 set_thread_count 14
 detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -droute_end_iter $eco_iterations -verbose 1
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
+
+utl::teeStringBegin
+check_antennas -report_file $flow_dir/reports/eco.antenna.txt
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    utl::error FLW 85 "no antenna summary in the check_antennas output"
+}
 
 finish_stage $output
 
@@ -154,8 +184,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/$output.spef
 read_spef $flow_dir/$output.spef
-set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
-set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
+set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 set electrical [electrical_violations]
 set cells 0
 set slvt 0
@@ -165,8 +195,8 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set figures [format "%-8s %s WNS %7.1f TNS %9.1f ps (%s)  electrical %d  DRC %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
-    $output $step $wns $tns [expr {$step eq "hold" ? "fast" : "slow"}] $electrical $violations $changed \
+set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+    $output $wns $tns $electrical $violations $antenna_nets $changed \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
 puts $before
 puts $figures
