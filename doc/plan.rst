@@ -91,8 +91,8 @@ youngest. The grant writes the destination span into the lowest free entry,
 taken from this cycle's free mask, and pops the buffer.
 
 The check and the grant form a loop that must close in one cycle, because
-the next cycle's check must see this cycle's grant. We recomputed the plan's
-budget at the slow corner (SS, 0.63 V, 100 C). The cell delays below are
+the next cycle's check must see this cycle's grant. The plan's
+budget was recomputed at the slow corner (SS, 0.63 V, 100 C). The cell delays below are
 estimates, to be replaced by the path from the first synthesis.
 
 ==================================================== ==========
@@ -197,7 +197,7 @@ src0 = r2, src1 = r4 and r5, src2 = r7 and r8, which pairs r2 with r4 and r5
 with r7 and puts the last beat at the port in cycle 8. A send of n payload
 registers has its last beat at the port in cycle n + 3, which is 11 for the
 longest message of eight registers, and no read order can help there because
-the send bus carries one register a cycle. We keep the source-order schedule
+the send bus carries one register a cycle. The source-order schedule stays
 because both sides of the block derive the beat layout from it. Pairing the
 reads by bank would bring all FPU and EM instructions within seven cycles,
 but it needs a reorder step in the staging registers.
@@ -226,7 +226,7 @@ beats at the grant would let one-beat loads of younger threads keep an
 eight-beat load of the oldest thread waiting for ever, since its grant needs
 all eight beats free at once, and it would cap the whole block at eight
 responses in flight against 96 tokens. The fabric therefore starts with 8
-credits after reset and sends a beat only with a credit, and we return one
+credits after reset and sends a beat only with a credit, and the block returns one
 with a registered pulse on ``msg_credit`` when a beat leaves the queue for the
 GRF. A send reserves nothing, and the tokens bound the responses in flight.
 The loop from a beat at our port to the next beat that its credit carries is
@@ -361,7 +361,7 @@ Clock                   Source        Period      Use
 
 ``axi_clk`` is made inside the block so that one clock tree serves both
 domains. The EU clock controller drives ``axi_clk_en`` high during the core
-cycle that begins with each rising edge of its 425 MHz clock. We register
+cycle that begins with each rising edge of its 425 MHz clock. The block registers
 the pin, and the registered copy enables an integrated clock gate
 (``tcu_clock_gate``), which passes the next ``clk`` edge. That edge is the
 EU's next 425 MHz edge, so ``axi_clk`` rises together with the EU's clock.
@@ -578,7 +578,7 @@ run over the cells and over the macros, whose supply pins are horizontal
 M4 stripes, and M6 and M7 straps carry the supply across the block to its
 supply pins on M7. On M6 and M7 the straps share the tracks with the operand
 buses, so they may cover at most a quarter of each layer's tracks over the
-block, and we aim at about a fifth. For example, a 0.544 um strap blocks
+block, and the grid aims at about a fifth. For example, a 0.544 um strap blocks
 about ten tracks of the 0.064 um pitch, so a VDD and VSS pair every 6.4 um
 takes a fifth. A short script of ours measures the share on the routed
 database (planned).
@@ -592,7 +592,7 @@ budgets the drop from its bumps to our M7 pins separately, since the two add.
 Technology
 ----------
 
-The kit has nine metal layers and we may use seven. ``scripts/derive_tech.tcl``
+The kit has nine metal layers and the block may use seven. ``scripts/derive_tech.tcl``
 derives the reduced technology from the installed kit into ``build/`` at
 build time. It writes a technology LEF without M8, M9 and the vias that reach
 them (V7, V8), the matching GDS layer map and KLayout technology, RC settings
@@ -635,7 +635,7 @@ Threshold voltage
 The flops, the clock tree and the logic are mapped to LVT first. SLVT cells
 are allowed only where timing repair needs them, and they may be at most 35%
 of the cells, which ``make check-floorplan`` counts. The macro's Liberty is
-typical only, so we derate it by 10% at all corners.
+typical only, so it is derated by 10% at all corners.
 
 Sizes and margins
 -----------------

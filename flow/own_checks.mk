@@ -2,7 +2,7 @@
 
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers test-bench-threads
+.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers test-bench-threads test-drc-tiles
 
 # Four-state reset run
 
@@ -69,3 +69,10 @@ test-bench-threads:
 	grep -q "FIGURE branch_issue_per_kcycle missing" $(BENCH_CASES)/bad_figure.log || { echo "bench judge passed a missing figure"; exit 1; }
 	grep -q "workload run" $(BENCH_CASES)/bench_fail.log || { echo "bench judge passed a failed bench"; exit 1; }
 	@echo "the workload judge rejects the low-rate, unreadable-figure and failed-bench cases"
+
+# Router DRC tiles (scripts/drc_tiles.py): a marker without a box stops the count.
+test-drc-tiles:
+	mkdir -p build/own
+	! python3 scripts/drc_tiles.py tests/cases/drc_report_no_box.txt > build/own/drc_tiles_no_box.log 2>&1
+	grep -q "marker 'eolKeepOut' has no box" build/own/drc_tiles_no_box.log || { echo "drc_tiles read a marker without a box"; exit 1; }
+	@echo "drc_tiles rejects a marker without a box"

@@ -88,8 +88,9 @@ Iteration Violations Minutes
 2         50,245     37
 ========= ========== ==========
 
-After iteration 2 the violations were spread over the band, almost all on M2
-to M4, the largest groups being end-of-line keep-out on M2 (15,183), shorts
+After iteration 2 the violations lay almost all on M2 to M4 (where in the
+band, run r11 shows: it repeats these iterations to the same counts), the
+largest groups being end-of-line keep-out on M2 (15,183), shorts
 on M2 (3,690), corner spacing on M3 (4,059) and metal spacing on M3 (3,208)::
 
   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
@@ -105,8 +106,8 @@ database, so no routed database was kept, and the router's later iterations
 were not reached. The placement is not dense (standard cells take at most 59%
 of any 10 x 10 um bin and 41% in the median bin), but the detailed placer
 packs the cells against each other without padding, and most violations lie
-in the M2 pin access between neighbours. We therefore legalized the globally
-routed database again with one site of padding on each side of every cell
+in the M2 pin access between neighbours. The globally routed database was
+therefore legalized again with one site of padding on each side of every cell
 (average move 0.1 um, largest 1.9 um), routed it globally again (no
 overflow) and ran the first two iterations of detailed routing on 14 threads:
 

@@ -29,5 +29,5 @@ cells. Five threads would remove one bank pair, one scoreboard and one
 instruction buffer, which by an estimate from the per-unit counts is 10,000
 to 15,000 placed cells, and would still leave about 115,000. The return queues, staging and ports do not shrink with the
 thread count. The requirements also fix twelve SRAM macros, which means six
-threads. We therefore keep ``NUM_THREADS`` = 6 and record the cell count as
+threads. ``NUM_THREADS`` therefore stays 6, and the cell count is recorded as
 a miss against the plan's estimate (see signoff/pending).

@@ -2,7 +2,7 @@ r6: clock gates cloned among their registers
 ============================================
 
 Run r5 left the clock tree stage with setup misses on clock gate enables that
-repair could not remove. We built the tree again on the r4 placement
+repair could not remove. The tree was built again on the r4 placement
 (commit 7f73845) without repair and read the paths. The worst one ends on the
 r0 buffer's gate::
 

@@ -2,8 +2,8 @@ r8: channel width and placement density against routing overflow
 =================================================================
 
 Run r7 stopped at global routing with an overflow of 271,422 over the macro
-field. To find what moves it, we placed the same netlist (synthesis of run
-r7) again with one or two settings changed and ran global routing on each
+field. To find what moves it, the same netlist (synthesis of run r7) was
+placed again with one or two settings changed, and global routing ran on each
 global placement, with no overflow iterations, so every row is the first
 pass's figure. Each took about 15 minutes on four threads. None of these
 settings is in the flow yet.

@@ -4,7 +4,7 @@ r9: macro columns at the west and east edges
 Run r8 showed that the three macro columns in the west and centre could not
 route. East-west wires over a column had M6 alone, and the bank logic in the
 12 um channels had to spread the write buses of three return queues along a
-208 um column. We therefore moved the twelve macros into two columns of six
+208 um column. The twelve macros were therefore moved into two columns of six
 against the west and east edges, three threads to a column, every pin edge
 facing the logic between them, so that the band of 145.4 um between the
 columns is free of macros on every layer. The pins on the west and east edges
