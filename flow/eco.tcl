@@ -6,9 +6,8 @@
 # The ECO routes once, in the setup step. This router begins every run with three passes that
 # rip up and route every net again (its iterations 0 to 2), however few nets changed, so each
 # detailed_route costs a whole routing (about 25 minutes a pass here, run r11). The hold step
-# therefore only removes the wires of the nets that it changes, and the setup step judges
-# its paths on global-route estimates, then routes in detail with the same iteration cap as
-# the route stage.
+# therefore only removes the wires of the nets that it changes, and the setup step routes in
+# detail with the same iteration cap as the route stage.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -41,10 +40,7 @@ set_layer_parasitics
 source $platform_dir/fastroute.tcl
 source flow/route_layers.tcl
 set block [ord::get_db_block]
-if {$step eq "hold"} {
-    # The hold step's starting figures are those of the extracted wires.
-    read_spef $flow_dir/$input.spef
-}
+
 # Items left by the stage before
 proc electrical_violations {} {
     utl::teeStringBegin
@@ -65,17 +61,17 @@ proc starting_figures {step markers source} {
     return [format "%s before: WNS %.1f TNS %.1f ps (%s), %d electrical, %d DRC markers from the route stage" \
         $step $::wns $tns $source $::electrical $markers]
 }
-set before {}
-if {$step eq "hold"} {
-    set before [starting_figures $step $markers extracted]
-    utl::info FLW 80 $before
-}
 
-# Both steps repair on global-route estimates: some nets have no wires in the setup step, and
-# the repairs' own estimates of the nets that they change come from the global route.
+# Parasitics
+# Every net is first estimated from a global route, and the route stage's extraction is read
+# over that: nets with wires take their extracted values, and nets that are new keep the
+# estimate. In the setup step the nets that the hold step changed keep the route stage's
+# values until a repair changes them again. The repairs estimate the nets that they change
+# from the global route.
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
-set before [string trim "$before; [starting_figures $step $markers estimated]" "; "]
+read_spef $flow_dir/route.spef
+set before [starting_figures $step $markers "extracted, new nets estimated"]
 utl::info FLW 80 $before
 
 set previous {}
@@ -163,8 +159,9 @@ if {$step eq "hold"} {
 }
 
 # Detailed route
-# Iterations 0 to 3: the three passes that route every net and one that repairs markers.
-set eco_iterations 3
+# The same cap as the route stage: iterations 0 to 4, the three passes that route every net
+# and two that repair markers.
+set eco_iterations 4
 set_thread_count 14
 detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -droute_end_iter $eco_iterations -verbose 1
 set_thread_count $thread_count

@@ -86,10 +86,11 @@ if {$step eq "global"} {
 read_guides $flow_dir/route.guide
 # The global step stops on any overflow, so this one starts from none.
 set overflow 0
-# Iterations are capped. On this placement the router leaves about 50,000 violations after
-# three iterations of 25 to 45 minutes each (run r10), so an open count would not reach GDS
-# in a working day. The markers left stand in the DRC report, the ECO routes their nets
-# again, and sign-off counts what remains.
+# Iterations are capped at 0 to 4. The router's iterations 0 to 2 rip up and route every net
+# (about 26 minutes each on this placement) and leave about 50,000 violations; from 3 on it
+# repairs markers, and iterations 3 and 4 took 19 and 7 minutes to 14,788 and 7,254 (run
+# r11). The ECO routes every net again with the same cap, so this count is the stage's
+# figure and sign-off counts what the ECO leaves.
 set route_iterations 4
 set_thread_count 14
 detailed_route -output_drc $flow_dir/reports/route.drc.rpt -drc_report_iter_step 1 \
