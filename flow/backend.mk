@@ -53,11 +53,16 @@ gds: finish
 # slow one the abstract LEF, the SDC and the pin order
 VIEW_CORNERS := slow fast typical
 
+# The three sessions run side by side, four threads each.
 views: finish
-	for corner in $(VIEW_CORNERS); do \
+	pids=; for corner in $(VIEW_CORNERS); do \
 	    FINISH_STEP=views VIEW_CORNER=$$corner scripts/stage.sh views_$$corner $(FLOW_DIR)/views/tcu_$$corner.lib \
-	        flow/finish.tcl $(PLACE_SETUP) $(STAMPS)/final.sha256 -- $(RUN_OPENROAD) flow/finish.tcl || exit 1; \
-	done
+	        flow/finish.tcl $(PLACE_SETUP) $(STAMPS)/final.sha256 -- $(RUN_OPENROAD) flow/finish.tcl \
+	        > $(FLOW_DIR)/logs/views_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(VIEW_CORNERS); do tail -n 3 $(FLOW_DIR)/logs/views_$$corner.out; done; \
+	exit $$status
 
 # Sign-off
 # The sign-off command judges the final layout in both modes and every corner. The project's

@@ -62,6 +62,16 @@ proc starting_figures {step markers source} {
         $step $::wns $tns $source $::electrical $markers]
 }
 
+# The router routes every net again from its first pass, so the setup step drops the wires
+# that it reads. With them in place the global route reached only some pins of a routed net,
+# and the setup repair stopped on it (RSZ-0074, run r11).
+if {$step eq "setup"} {
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
 # Parasitics
 # Every net is first estimated from a global route, and the route stage's extraction is read
 # over that: nets with wires take their extracted values, and nets that are new keep the

@@ -41,10 +41,10 @@ if {$step eq "views"} {
     }
     regexp -line {^set_driving_cell .*$} $constraints driver
     regsub -line {^set_driving_cell .*$} $constraints {} constraints
-    set channel [open $views/tcu_model.sdc w]
+    set channel [open $views/tcu_model_$corner.sdc w]
     puts $channel $constraints
     close $channel
-    read_constraints $views/tcu_model.sdc
+    read_constraints $views/tcu_model_$corner.sdc
     read_spef $flow_dir/final.spef
     write_timing_model -library_name tcu_$corner -cell_name tcu $views/tcu_$corner.lib
     # The kit ships one RC model, so every corner's parasitics are the same extraction.

@@ -1,0 +1,76 @@
+r11: first full pass to GDS and sign-off
+========================================
+
+The database of run r10 after global routing (same RTL, placement, tree and
+hold repair) went on into detailed routing with the router's iterations
+capped, then through the ECO, fill, GDS, hand-off views and the full
+sign-off. Timing is at SS unless marked FF. The router ran on 14 threads,
+every other stage on four.
+
+Detailed routing
+----------------
+
+The router repeats run r10 exactly: its first three iterations left the same
+counts. Its schedule explains the slow start. Iterations 0 to 2 rip up and
+route every net in each window, so each costs a whole routing; from
+iteration 3 on it works only where markers are, with marker costs, and the
+count halves in each pass:
+
+========= ========== ======= ===========================================
+Iteration Violations Minutes Kind of pass
+========= ========== ======= ===========================================
+0         118,334    25.6    every net routed
+1         53,854     26.8    every net routed again, windows shifted
+2         50,245     26.4    every net routed again, windows shifted
+3         14,788     19.3    markers repaired
+4         7,254      7.2     markers repaired
+========= ========== ======= ===========================================
+
+Pin access took 5.4 minutes and the stage 120 minutes in all (peak memory
+26.0 GB). The stage caps the router at iteration 4, so 7,254 markers remain
+in ``route.drc.rpt``. The markers lie in one place. ``scripts/drc_tiles.py``
+counts them in 20 um tiles (x to the east, y to the north, lower-left
+corners in um); the macro columns span x = 0 to 35 and 179 to 214::
+
+  y \ x    80    100    120    140    160    180
+    180     1      0     11    137      7      0
+    160     0      5     28    530     63      0
+    140     0     37    159   1118     89      0
+    120     0     11    503   1404    113      0
+    100     0      8    326   1336     89      0
+     80    16     12    172    633     26      0
+     60     0      0     77    301      2      0
+
+All other tiles hold 14 markers or fewer (40 in all). By layer: M2 4,382,
+M3 1,992, M4 565; by type: end-of-line keep-out 3,493, shorts 1,220, corner
+spacing 914. The markers of iteration 1 (40,108 in its report) already
+crowded into the same tiles, with 1,755 to 3,181 a tile at x = 140, against
+about 300 a tile along the west column's pins and fewer than 100 in most of
+the band.
+
+The place is the one where the operand outputs leave. The east edge carries
+1,792 pins, and the 1,024 bits of ``fpu_op_data`` and ``em_op_data`` and
+their 128 control bits stand between y = 54.5 and 240.6 um. Their nets are
+gathered from all twelve macros by the operand multiplexers (AO221, AO32
+and AO21 lead the cell count in these tiles) and must climb to M6 before
+the east macro column, the only layer that crosses it eastward. Cell
+density is not higher there: counted in bins of 19.5 x 20 um on the filled
+layout of this placement, the bins between x = 136 and 175 hold 770 to 990
+cells, against 1,000 to 1,240 in the middle of the band.
+
+Timing after routing
+--------------------
+
+On the extraction of the routed wires, setup at SS was WNS -67.8 ps and TNS
+-1,379.9 ps (-15.9 ps on global-route estimates). The worst endpoints are the
+macros' write data: the macros are clocked 30 ps before the registers'
+mean, and the write data of threads 3, 0 and 5 arrive late::
+
+  g_thread[3].u_grf_bank.u_even.u_ram/wd_in[36]   required 1484.53  arrival 1552.30  slack -67.78
+  g_thread[0].u_grf_bank.u_odd.u_ram/wd_in[28]    required 1474.20  arrival 1517.56  slack -43.36
+  u_datapath.u_fpu_stage.stage_last[39]/D         required 1561.24  arrival 1590.68  slack -29.44
+  u_datapath.u_send_instruction_gate.u_icg_clone_6/ENA                        slack -23.02
+
+Hold at FF on the same extraction was WNS -82.0 ps and TNS -49.2 ns over
+10,307 endpoints, led again by the r0 buffer and fetch word registers behind
+their gate clones (run r10).

@@ -81,14 +81,15 @@ committed.
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
-| `make cts route eco finish gds views` | the back-end stages; the clock tree and routing ran in run r10, the ECO, finish, GDS and views have not run to their end yet |
-| `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout; not yet run to the end |
+| `make cts route eco finish gds views` | the back-end stages, each saving its database: clock tree, global and detailed routing, the ECO on the routed database, fill and final views, the GDS, and the timing views of three corners (run r11) |
+| `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
 | `make bench-threads` | the workload at five and seven threads |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
-| `make test-check-floorplan test-xcheck test-gds-layers test-bench-threads` | each own check rejects its bad input from `tests/cases/` |
+| `make test-check-floorplan test-xcheck test-gds-layers test-bench-threads test-drc-tiles` | each own check rejects its bad input from `tests/cases/` |
+| `scripts/drc_tiles.py REPORT` | counts the detailed router's DRC markers in tiles of the die, by layer and by type |
 
 A stage reruns only when the content of its inputs or its command line changes. Thread counts
 are pinned in the stage scripts (four, fourteen for detailed routing), so a run repeats exactly.
