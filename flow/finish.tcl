@@ -146,7 +146,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 read_spef $flow_dir/final.spef
 
-report_cell_usage > $reports/final.cells.txt
+# report_cell_usage takes no redirection (STA-0566), so its output is captured.
+utl::teeStringBegin
+report_cell_usage
+set cell_usage [utl::teeStringEnd]
+set channel [open $reports/final.cells.txt w]
+puts $channel $cell_usage
+close $channel
 report_stage final
 
 # README picture, kept small

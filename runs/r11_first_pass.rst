@@ -74,3 +74,42 @@ mean, and the write data of threads 3, 0 and 5 arrive late::
 Hold at FF on the same extraction was WNS -82.0 ps and TNS -49.2 ns over
 10,307 endpoints, led again by the r0 buffer and fetch word registers behind
 their gate clones (run r10).
+
+ECO
+---
+
+The ECO runs in two sessions, hold at FF and then setup at SS. Since every
+run of the router begins with three passes that route every net again, the
+hold step only unwires the nets that it changes, and the setup step routes
+once, with the same iteration cap as the route stage. Both steps estimate
+every net from a global route and read the route stage's extraction over
+that estimate.
+
+Hold step: 10,307 endpoints missed hold at FF (WNS -82.0 ps, TNS -49.2 ns on
+the extraction). The repair reached its cap of 0.5% of the cells with 679
+buffers (RSZ-0060) in 349 s, and left WNS -33.6 ps and TNS -14.0 ns on
+global-route estimates of every net; 1,358 nets lost their wires.
+
+Setup step: its first attempt stopped in the repair, on a routed net whose
+global route reached one of its two pins (RSZ-0074). The step now drops
+every wire before its global route, since the router routes every net again
+anyway. The repair then worked on 296 endpoints (WNS -67.8 ps, TNS -1,379.9
+ps): 40 buffers, 145 cells resized (107 of them to SLVT) and 61 pin swaps,
+170 cells changed in all.
+
+========= ========== =======
+Iteration Violations Minutes
+========= ========== =======
+0         120,280    27.4
+1         55,525     28.4
+2         51,925     26.7
+3         14,659     18.4
+4         7,550      8.9
+========= ========== =======
+
+The routed ECO ended at 7,550 markers in the same tiles as the route stage
+(1,323 in the worst tile, x = 140, y = 100; 52 outside x = 100 to 179 and
+y = 60 to 199), no antenna violation, and setup at SS on its extraction of
+WNS -85.3 ps and TNS -2,933.9 ps: worse than the route stage's -67.8 ps,
+since routing every net again moved wires on paths that the repair had not
+touched. The stage took 146 minutes, 110 of them in the router.

@@ -103,8 +103,10 @@ if {$property eq "NULL"} {
 
 set cell_area 0.0
 set unplaced 0
+# Filler cells fill the rows once the layout is routed, so they count in neither figure.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} { incr unplaced }
 }
@@ -117,7 +119,7 @@ set std_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     incr std_cells
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt_cells }
 }
@@ -141,7 +143,8 @@ proc covers_keepout {box} {
 
 # Before detailed placement the cells are not on their sites yet, so there a cell counts by its centre.
 set stage_property [odb::dbStringProperty_find $block flow_stage]
-set legalized [expr {$stage_property ne "NULL" && [$stage_property getValue] eq "placed"}]
+set legalized [expr {$stage_property ne "NULL" && [$stage_property getValue] in
+                     {placed stitched cts_tree cts global_route route eco_hold eco final}}]
 set intruders {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
@@ -168,6 +171,7 @@ foreach bterm [$block getBTerms] {
 check keepout/pins [expr {![llength $intruders]}] "[llength $intruders] pins inside [lrange $intruders 0 4]"
 
 set shapes {}
+set routed_nets 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -183,25 +187,14 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shape [odb::dbShape]
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        $wire getShape $index $shape
-        set box [$shape getBox]
-        if {![inside_keepout $box]} continue
-        if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-            set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach layer $layers {
-            if {$layer in $target_keepout_layers} { dict incr shapes "[$net getName]/$layer" }
-        }
-    }
+    # Detailed-routed wires are not read here: dbWire getShape cannot be called from this
+    # OpenROAD's Tcl (it takes no shape argument and aborts on an entry index), and a reader
+    # through dbWireDecoder is not written yet. A net with wires makes this item fail as
+    # not judged.
+    if {[$net getWire] ne "NULL"} { incr routed_nets }
 }
-check keepout/routing [expr {![dict size $shapes]}] "[dict size $shapes] nets with M1 to M5 shapes inside [lrange [dict keys $shapes] 0 4]"
+check keepout/routing [expr {![dict size $shapes] && !$routed_nets}] \
+    "[dict size $shapes] nets with M1 to M5 supply shapes inside [lrange [dict keys $shapes] 0 4]; [expr {$routed_nets ? "$routed_nets nets have detailed wires, which this script cannot read: not judged" : "no detailed wires"}]"
 
 set blocked 0
 foreach blockage [$block getBlockages] {
