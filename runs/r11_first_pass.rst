@@ -113,3 +113,36 @@ y = 60 to 199), no antenna violation, and setup at SS on its extraction of
 WNS -85.3 ps and TNS -2,933.9 ps: worse than the route stage's -67.8 ps,
 since routing every net again moved wires on paths that the repair had not
 touched. The stage took 146 minutes, 110 of them in the router.
+
+Fill, GDS and views
+-------------------
+
+The final stage filled the rows with LVT and SLVT filler cells (with LVT
+alone the filler placement stopped at the first SLVT cell, DPL-0050) and
+wrote the final database, DEF, netlist and extraction. It then stopped on
+``report_cell_usage``, which takes no redirection (STA-0566); the stage now
+captures that report, and its last steps (cell usage, summary, picture and
+figures) ran in a session of their own on the written database. The GDS was
+streamed with the derived layer map, whose label entries were also mended:
+written as a purpose of their layer they dropped every pin name, and the
+sign-off's LVS needs a label on each port. No shape lies on M8, M9, V7 or V8
+(``make check-gds-layers``).
+
+The views of the three corners were written in sessions of their own, side
+by side. On the final extraction:
+
+======= ========= ============ ========= ============ ======== ============
+Corner  Setup WNS Setup TNS    Hold WNS  Hold TNS     Skew     Mean clock
+        (ps)      (ps)         (ps)      (ps)         (ps)     arrival (ps)
+======= ========= ============ ========= ============ ======== ============
+SS      -85.3     -2,933.9     -60.3     -20,960.3    245.9    470.6
+TT      +155.4    0            -41.8     -22,028.8    182.1    352.4
+FF      +254.9    0            -42.5     -36,831.2    148.4    284.8
+======= ========= ============ ========= ============ ======== ============
+
+Own checks on the final layout: the scan shift simulation of the final
+netlist passes on all 16 chains; ``check_floorplan`` passes 26 items on the
+final database (utilization 59.38% without fillers, SLVT 1.98%, grid on
+19.3% and 19.7% of the M6 and M7 tracks, keep-out blockages, pins, layers)
+and fails one: it cannot read detailed-routed wires, so routing inside the
+keep-out is not judged there.

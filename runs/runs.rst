@@ -6,8 +6,9 @@ corner (SS, 0.63 V, 100 C) with 35 ps setup uncertainty, 5% derates (10% on the
 GRF macros) and ideal clocks before the tree. Hold is judged only once the tree
 is built. Areas are standard-cell areas without the twelve macros
 (18,673 um2). Figures that rest on the macros' typical-only Liberty are
-estimates. The DRC column of run r10 is the detailed router's own count after its
-third iteration, where the run was stopped, not a deck's.
+estimates. The DRC column of runs r10 and r11 is the detailed router's own count
+(r10 after its third iteration, where the run was stopped; r11 after the ECO's
+fifth), not a deck's. Run r11's timing is on the extraction of the final layout.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -22,9 +23,10 @@ r7    review fixes, first pass     global route -109.5   -43,119   -121.0 271,42
 r8    channel width and density    global place n/a      n/a       n/a    156,676   n/a    n/a        n/a
 r9    macro columns at both edges  global place n/a      n/a       n/a    13,628    n/a    n/a        127,798
 r10   first routed run             detail route -15.9    -21.7     -75.3  0         50,245 18,681     134,743
+r11   first full pass, GDS         sign-off     -85.3     -2,933.9  -42.5  0         7,550  18,766     135,733
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r3_area_synthesis`, :doc:`r4_scan_stitch`, :doc:`r5_cts_trials`, :doc:`r6_clock_gate_clones`,
 :doc:`r7_first_pass`, :doc:`r8_congestion`,
-:doc:`r9_edge_columns`, :doc:`r10_routed`.
+:doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`.
