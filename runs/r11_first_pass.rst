@@ -146,3 +146,45 @@ final database (utilization 59.38% without fillers, SLVT 1.98%, grid on
 19.3% and 19.7% of the M6 and M7 tracks, keep-out blockages, pins, layers)
 and fails one: it cannot read detailed-routed wires, so routing inside the
 keep-out is not judged there.
+
+Sign-off
+--------
+
+``signoff run signoff/tcu.toml --record`` was started by hand on the final
+layout as soon as its GDS existed (``-j 10``), not through ``make signoff``,
+and stopped at the session's end, so it gave no verdict and recorded
+nothing. Before that it printed these checks:
+
+============ ====== ======= ==================================================
+Check        Result Seconds Items
+============ ====== ======= ==================================================
+lock         pass   0       2 of 2
+design       pass   88      14 of 14
+size         pass   88      2 of 2
+bench        pass   132     16 of 16
+structure    pass   134     7 of 7
+coverage     pass   202     3 of 3
+mutants      pass   406     2 of 2
+equiv        pass   521     6 of 6
+gatesim      pass   679     24 of 24
+rtl          pass   1,580   7 of 7
+drc          fail   2,116   3 of 13
+============ ====== ======= ==================================================
+
+The deck ran in 132 windows and failed ten back-end rules, 403 markers in
+all, every one between x = 131 and 156 um and y = 90 and 160 um, inside the
+router's crowded tiles::
+
+  M3.S.6       154  corner-to-corner spacing of M3
+  M2.S.6       130  corner-to-corner spacing of M2
+  M4.S.2        66  horizontal spacing of M4
+  M4.S.1        20  vertical spacing of M4
+  M4.AUX.3      10  M4 may not bend
+  M5.S.2         8  vertical spacing of M5
+  M6.S.2         6  horizontal spacing of M6
+  V4.S.1-2-3     6  V4 spacing
+  V3.S.2         2  V3 corner spacing
+  V5.S.1-2-3     1  V5 spacing
+
+Its timing runs one session at a time, each of 12 to 14 minutes on this
+layout; func TT and shift SS had finished when it was stopped.

@@ -7,31 +7,36 @@ a scoreboard of eight results in flight and sixteen send tokens, and a 4 KB regi
 two `fakeram7_64x256` macros, so the block carries twelve macros. It is hardened on ASAP7 cut to
 metal M1 to M7 and runs at 850 MHz (1,176 ps).
 
-![TCU placement density after global routing, run r10: macro columns at the west and east edges, logic between them](runs/r10_placed.png)
+![TCU after routing and fill, run r11: macro columns at the west and east edges, supply straps and signal wires between them](runs/r11_layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit 9718a5f. With the macros in two
-columns at the west and east edges (run r9) the placed design routes globally without overflow
-(run r10), but its detailed routing has not been run to the end, so there is no routed database,
-GDS or full sign-off verdict yet. The table says what has been measured so far
-and by which run.
+The block is **not signed off**. The RTL is frozen at commit 9718a5f. Run r11 took it through
+detailed routing, the ECO on the routed database, fill, GDS and hand-off views, and started a
+full run of `signoff run signoff/tcu.toml --record` on the final layout. That run passed every
+function and logic check, failed drc on ten back-end rules, and was stopped in its timing
+checks at the session's end, so there is no full sign-off verdict yet; `signoff/pending` lists
+every check that failed or was not judged, with its figure and cause. The main misses are 7,550 router markers left in
+one place, where the operand outputs climb over the east macro column (runs/r11_first_pass.rst),
+setup at SS, hold at FF and the placed cell count. The table says what has been measured and by
+which run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | WNS -15.9 ps, TNS -21.7 ps after global routing and repair (estimated wires); -19.8 ps after the clock tree | r10 |
-| hold at FF | 8 ps uncertainty | WNS -75.3 ps, TNS -27.7 ns after the tree and 2,643 hold buffers (the repair's cap); the worst are port inputs into gated registers | r10 |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | WNS -85.3 ps, TNS -2,933.9 ps on the extraction of the final layout (the flow's figure); the worst endpoints are the GRF macros' write data, clocked 30 ps early | r11 |
+| hold at FF | 8 ps uncertainty | WNS -42.5 ps, TNS -36.8 ns on the final extraction after 2,643 buffers in the tree stage and 679 in the ECO (both at their caps); also -60.3 ps at SS and -41.8 ps at TT; the worst are port inputs into gated registers | r11 |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
-| scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the stitched netlist in simulation; shift timing not yet judged on a routed layout | r4, r7 |
-| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; judged by the early sign-off; slack not yet on a routed layout | CI |
+| scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`); shift timing judged by the sign-off run | r11 |
+| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; judged by the sign-off run | r11 |
 | operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 (also at five and seven threads) | bench `test=workload`, `scripts/bench_threads.sh` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
-| SLVT share | at most 35% of cells | 1,822 of 132,100 cells (1.4%) after the tree | r10 |
+| SLVT share | at most 35% of cells | 2,691 of 135,733 cells (1.98%) on the final database, fillers left out | r11 |
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze | r9 |
-| north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | blockages in place, `make check-floorplan` passes | r9 |
-| layers | M1 to M7 only | derived seven-layer technology; global routing on M2 to M7 | r10 |
-| grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% | r9 |
-| static IR drop | at most 2.5% per rail | not measured | |
-| placed cells | about 50,000 | 127,878 after placement: a miss, see runs/r1_first_synthesis.rst | r10 |
+| north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | blockages in place on M1 to M5 and no cell or pin inside on the final database; routed wires inside it are not read by `check_floorplan` (listed) | r11 |
+| layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 |
+| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the operand outputs leave; the kit's deck finds 403 markers on ten back-end rules in the same place | r11 |
+| grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% on the final database | r11 |
+| static IR drop | at most 2.5% per rail | not measured: the sign-off run of r11 was stopped before its drop analysis | |
+| placed cells | about 50,000 | 135,733 on the final database (127,878 after placement): a miss, see runs/r1_first_synthesis.rst | r11 |
 
 ## RTL freeze
 
@@ -99,21 +104,24 @@ are pinned in the stage scripts (four, fourteen for detailed routing), so a run 
 Every miss stands in `signoff/pending` with its figure and cause. The design is flat, so there is
 no cross-level timing to add.
 
-- There is no routed database yet. Detailed routing of run r10 started from a global routing
-  without overflow and left 118,334, 53,854 and 50,245 violations after its first three
-  iterations, about 40 minutes each on eight threads, and was stopped in the fourth. The ECO,
-  fill, GDS, hand-off views and the full sign-off have not run on a routed layout yet, and
-  `make signoff` has not been run to its end.
-- Hold at FF misses by 75.3 ps after the tree's capped repair (run r10). Port inputs into gated
-  registers are the worst, since a gate clone clocks its registers later than the register the
-  port budgets refer to, by about the gate's delay.
-- Setup after the tree misses by 19.8 ps at SS and by 15.9 ps after global routing (estimated
-  wires). The worst paths end on gate clones' enables, which the tree builder clocks without
-  seeing the registers below them (CTS-0179).
-- The sign-off `rtl` check failed on the operand sequencers' recoded state register (run r7). The
-  RTL now keeps that register's binary encoding; on the resynthesized netlist, read from its
-  floorplan database, `rtl` and `equiv` pass, with 96 of 66,463 compare points resting on random
-  cycles rather than a proof.
-- Own checks not yet run on a final layout: the floorplan check, the GDS layer check and the scan
-  shift simulation of the final netlist. The shift simulation passes on the stitched netlist of
-  run r7.
+- Detailed routing leaves 7,550 markers (run r11), all but 52 in the tiles where the 1,152
+  operand output nets climb to M6 to cross the east macro column. The router is capped at its
+  iteration 4: iterations 0 to 2 route every net again (about 27 minutes each) and the marker
+  repair passes after them halve the count each time, so the cap and the crowding at the east
+  edge are the next things to change. Every run of this router, the ECO's too, begins by routing
+  every net again, so the ECO costs a whole routing (110 minutes).
+- Setup at SS misses by 85.3 ps after the ECO, on the GRF macros' write data, which the 30 ps
+  early macro clock shortens, and on gate clones' enables.
+- Hold misses at every corner (-42.5 ps at FF), on port inputs into gated registers: a gate
+  clone clocks its registers later than the register the port budgets refer to. Both hold
+  repairs stop at their buffer caps.
+- The sign-off run of r11 (started by hand on the final layout as soon as its GDS existed)
+  passed lock, design, size, bench, structure, coverage, mutants, equiv, gatesim and rtl,
+  failed drc, and had finished its func TT and shift SS timing sessions when it was
+  stopped at the session's end; routing, lvs, slack, clocks, electrical, power, IR, antenna and
+  the record have no verdict from it.
+- The stages of run r11 before the ECO were carried over in this build folder across script
+  edits that did not touch them, so `make signoff` from a clean checkout has not been run; by
+  the stage times of run r11 it takes about seven hours on this machine.
+- `scripts/check_floorplan.tcl` cannot read detailed-routed wires (its keep-out routing item
+  fails as not judged on the final database).
