@@ -23,7 +23,7 @@ r7    review fixes, first pass     global route -109.5   -43,119   -121.0 271,42
 r8    channel width and density    global place n/a      n/a       n/a    156,676   n/a    n/a        n/a
 r9    macro columns at both edges  global place n/a      n/a       n/a    13,628    n/a    n/a        127,798
 r10   first routed run             detail route -15.9    -21.7     -75.3  0         50,245 18,681     134,743
-r11   first full pass, GDS         sign-off     -85.3     -2,933.9  -42.5  0         7,550  18,766     135,733
+r11   first full pass, GDS         GDS          -85.3     -2,933.9  -42.5  0         7,550  18,766     135,733
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
