@@ -137,7 +137,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) bench-threads test-bench-threads
-	$(MAKE) xcheck test-xcheck test-gds-layers test-drc-tiles
+	$(MAKE) xcheck test-xcheck test-gds-layers test-gds-keepout test-drc-tiles
 
 include flow/own_checks.mk
 include flow/scan.mk

@@ -79,7 +79,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(FLOW_DIR)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) --no-print-directory check-gds-layers || status=1; \
+	$(MAKE) --no-print-directory check-gds-layers check-gds-keepout || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS) $(SCAN_DIR)/final_shift || status=1; \
 	$(MAKE) --no-print-directory xcheck bench-threads || status=1; \
 	exit $$status

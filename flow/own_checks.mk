@@ -2,7 +2,8 @@
 
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers test-bench-threads test-drc-tiles
+.PHONY: xcheck test-xcheck check-gds-layers test-gds-layers check-gds-keepout test-gds-keepout test-bench-threads \
+        test-drc-tiles
 
 # Four-state reset run
 
@@ -53,6 +54,26 @@ test-gds-layers:
 	grep -q "no such file" $(GDS_CASES)/missing.log || { echo "check-gds-layers passed a missing file"; exit 1; }
 	grep -q "is not readable" $(GDS_CASES)/truncated.log || { echo "check-gds-layers passed a truncated file"; exit 1; }
 	@echo "check-gds-layers rejects the M8, missing and truncated cases"
+
+# North-east keep-out in the GDS
+
+KEEPOUT_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds_keepout.py --size 12 --kit $(FLOW_HOME)/platforms/asap7
+
+check-gds-keepout:
+	$(KEEPOUT_CHECK) $(GDS)
+
+# A clean case must pass, and an M3 wire into the keep-out and a GDS without a die outline must fail.
+KEEPOUT_CASES := build/own/keepout_cases
+
+test-gds-keepout:
+	rm -rf $(KEEPOUT_CASES)
+	$(KLAYOUT_PYTHON) tests/cases/gds_keepout_cases.py $(KEEPOUT_CASES)
+	$(KEEPOUT_CHECK) $(KEEPOUT_CASES)/clean.gds > $(KEEPOUT_CASES)/clean.log
+	! $(KEEPOUT_CHECK) $(KEEPOUT_CASES)/bad_m3.gds > $(KEEPOUT_CASES)/bad_m3.log
+	! $(KEEPOUT_CHECK) $(KEEPOUT_CASES)/no_die.gds > $(KEEPOUT_CASES)/no_die.log
+	grep -q "^FAIL  M3: 1 shape in the keep-out" $(KEEPOUT_CASES)/bad_m3.log || { echo "check-gds-keepout passed an M3 wire in the keep-out"; exit 1; }
+	grep -q "0 die outlines" $(KEEPOUT_CASES)/no_die.log || { echo "check-gds-keepout passed a GDS without a die outline"; exit 1; }
+	@echo "check-gds-keepout rejects the M3 and no-outline cases"
 
 # Workload judge at five and seven threads (scripts/bench_threads.sh): a rate below its goal, a
 # figure that is not a count with another missing, and a bench failure each fail.
