@@ -1,13 +1,13 @@
 # Timing, electrical and DRC ECO on the routed database
-# ECO_STEP=hold repairs hold at the fast corner on the routed database and its extraction,
-# ECO_STEP=setup then repairs setup, slew and capacitance at the slow corner and routes the
-# result. Each corner has a session of its own, as in the tree stage.
+# ECO_STEP=hold repairs hold at the fast corner, ECO_STEP=setup then repairs setup, slew and
+# capacitance and hold at the slow corner and routes the result. Each corner has a session of
+# its own, as in the tree stage.
 #
-# The ECO routes once, in the setup step. This router begins every run with three passes that
-# rip up and route every net again (its iterations 0 to 2), however few nets changed, so each
-# detailed_route costs a whole routing (about 25 minutes a pass here, run r11). The hold step
-# therefore only removes the wires of the nets that it changes, and the setup step routes in
-# detail with the same iteration cap as the route stage.
+# Both steps keep the routed wires. A step removes only the wires of the nets whose cells are
+# new, resized or moved, and the router then works incrementally: on a database that holds
+# wires, its iterations 0 to 2 route only the nets without wires, and from iteration 3 it
+# repairs markers wherever they are, those left by the route stage too. The hold step leaves
+# its unrouted nets to the setup step, so the ECO routes once.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -42,10 +42,11 @@ source flow/route_layers.tcl
 set block [ord::get_db_block]
 
 # Items left by the stage before
+# Each violating pin's line ends in "(VIOLATED)".
 proc electrical_violations {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    return [regexp -all -line {VIOLATED\s*$} [utl::teeStringEnd]]
+    return [regexp -all -line {\(VIOLATED\)\s*$} [utl::teeStringEnd]]
 }
 set markers 0
 set channel [open $flow_dir/reports/route.drc.rpt]
@@ -53,35 +54,33 @@ foreach line [split [read $channel] \n] {
     if {[regexp {^\s*violation type} $line]} { incr markers }
 }
 close $channel
-proc starting_figures {step markers source} {
-    set side [expr {$step eq "hold" ? "min" : "max"}]
-    set ::wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
-    set tns [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
-    set ::electrical [electrical_violations]
-    return [format "%s before: WNS %.1f TNS %.1f ps (%s), %d electrical, %d DRC markers from the route stage" \
-        $step $::wns $tns $source $::electrical $markers]
-}
 
-# The router routes every net again from its first pass, so the setup step drops the wires
-# that it reads. With them in place the global route reached only some pins of a routed net,
-# and the setup repair stopped on it (RSZ-0074, run r11).
-if {$step eq "setup"} {
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Appends a step's figures to the build's figures file and prints them.
+proc write_figures {lines} {
+    set channel [open $::flow_dir/reports/figures.txt a]
+    foreach line $lines {
+        puts $line
+        puts $channel "$::output  $line"
     }
+    close $channel
 }
 
 # Parasitics
-# Every net is first estimated from a global route, and the route stage's extraction is read
-# over that: nets with wires take their extracted values, and nets that are new keep the
-# estimate. In the setup step the nets that the hold step changed keep the route stage's
-# values until a repair changes them again. The repairs estimate the nets that they change
-# from the global route.
+# A global route of every net gives the guides that the router and the incremental global
+# route need; its trees are not used for parasitics. Nets are estimated from their placement
+# and the route stage's extraction is read over that, so nets with wires take extracted values
+# and new nets the estimate. A repair that rebuffers a routed net from global-route parasitics
+# could not build the net's tree from the global route (RSZ-0074, run r11), which placement
+# estimates do not need.
 global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef $flow_dir/route.spef
-set before [starting_figures $step $markers "extracted, new nets estimated"]
+set side [expr {$step eq "hold" ? "min" : "max"}]
+set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
+set electrical [electrical_violations]
+set before [format "%s before: WNS %.1f TNS %.1f ps (%s), %d electrical, %d DRC markers from the route stage" \
+    $step $wns [expr {1e12 * [sta::total_negative_slack_cmd $side]}] "extracted, new nets estimated" \
+    $electrical $markers]
 utl::info FLW 80 $before
 
 set previous {}
@@ -89,31 +88,134 @@ foreach inst [$block getInsts] {
     dict set previous [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
-if {$step eq "hold"} {
-    global_route -start_incremental
-    set hold_margin 5.0
-    # As in the tree stage, the repair is capped by the buffers it may add, and reaching the
-    # cap (RSZ-0060) only ends it. Here each buffer takes about a second (run r11), and the
-    # misses that remain come from the gated registers' clock skew, so the cap is half a
-    # percent of the cells.
-    set hold_buffer_percent 0.5
-    if {$wns < $hold_margin && [catch {repair_timing -hold -hold_margin $hold_margin \
-                                          -max_buffer_percent $hold_buffer_percent \
-                                          -max_utilization [expr {100 * $max_utilization}] -verbose} message]} {
+# Hold repair, capped by the buffers it may add; reaching the cap (RSZ-0060) only ends it.
+# Each buffer takes about a second here (run r11).
+proc repair_hold {margin percent} {
+    if {[sta::worst_slack_cmd min] * 1e12 >= $margin} return
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent \
+                    -max_utilization [expr {100 * $::max_utilization}] -verbose} message]} {
         if {![string match *RSZ-0060* $message]} {
             error $message
         }
-        utl::warn FLW 83 "hold repair stopped at its cap of $hold_buffer_percent% new buffers"
+        utl::warn FLW 83 "hold repair stopped at its cap of $percent% new buffers"
     }
+}
+
+# Wide nets with slew misses
+# The scan-enable nets reach over a hundred pins each, and their routed wires, long runs on
+# the thin layers, gave the SE pins up to 2.6 ns of slew (sign-off of run r11). repair_design
+# judges a net by its placement estimate and leaves them, so each such net gets one buffer
+# for every group of nearby loads.
+proc split_slow_nets {} {
+    set group_size 16
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} [utl::teeStringEnd]] {
+        # Names are looked up in the database, where brackets are not patterns.
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+    }
+    set split 0
+    set buffers 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+        }
+        if {[llength $loads] <= 2 * $group_size} continue
+        set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+        set g 0
+        foreach {members center} [cluster_by_location $loads $groups] {
+            incr buffers
+            set buffer [odb::dbInst_create $block $master slew_split_$buffers]
+            $buffer setLocation {*}$center
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block slew_split_net_$buffers]
+            foreach load $members {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+        }
+        incr split
+    }
+    utl::info FLW 87 "$split nets with slew misses split by $buffers buffers"
+}
+
+# k-means of located items ({object x y} each) into a given number of groups, seeded evenly
+# along the items sorted by x; returns members and center of each group that is not empty
+proc cluster_by_location {items groups} {
+    set count [llength $items]
+    set sorted [lsort -integer -index 1 $items]
+    set centers {}
+    for {set g 0} {$g < $groups} {incr g} {
+        lappend centers [lrange [lindex $sorted [expr {(2 * $g + 1) * $count / (2 * $groups)}]] 1 2]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set members [lrepeat $groups {}]
+        foreach item $items {
+            lassign $item object x y
+            set best 0
+            set best_distance inf
+            set g 0
+            foreach center $centers {
+                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                if {$distance < $best_distance} {
+                    set best $g
+                    set best_distance $distance
+                }
+                incr g
+            }
+            lset members $best [concat [lindex $members $best] [list $item]]
+        }
+        set moved {}
+        foreach group $members center $centers {
+            if {![llength $group]} {
+                lappend moved $center
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 2]
+            }
+            lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+        if {$moved eq $centers} break
+        set centers $moved
+    }
+    set result {}
+    foreach group $members center $centers {
+        if {[llength $group]} { lappend result $group $center }
+    }
+    return $result
+}
+
+# Repair
+global_route -start_incremental
+if {$step eq "hold"} {
+    repair_hold 5.0 0.5
 } else {
-    global_route -start_incremental
     if {$electrical > 0} {
         repair_design -max_utilization [expr {100 * $max_utilization}]
+        split_slow_nets
     }
     if {$wns < 0} {
         repair_setup 1
     }
+    # Hold at the slow corner: the gated registers are clocked later there than at the fast
+    # one, so some port inputs miss hold only here (run r11).
+    repair_hold 0.0 0.25
 }
 
 # Only new and resized cells move in legalization.
@@ -131,6 +233,12 @@ foreach inst $held {
 }
 
 # Nets on new, resized or moved cells lose their wires.
+proc unwire {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
@@ -142,38 +250,36 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
 }
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+unwire [dict values $nets]
 utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets lose their wires"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
 if {$step eq "hold"} {
-    # Figures on the global-route estimates of the changed nets; the routing follows in the
+    # Figures on the placement estimates of the changed nets; the routing follows in the
     # setup step.
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
+    read_spef $flow_dir/route.spef
     set wns [expr {1e12 * [sta::worst_slack_cmd min]}]
     set tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
     finish_stage $output
     report_checks -path_delay min -group_path_count 20 -format end > $flow_dir/reports/eco_hold.hold.txt
-    set figures [format "%-8s hold WNS %7.1f TNS %9.1f ps (fast, estimated)  changed cells %d  nets unrouted %d  %d s" \
-        $output $wns $tns $changed [dict size $nets] [expr {[clock seconds] - $start_time}]]
-    puts $before
-    puts $figures
-    set channel [open $flow_dir/reports/figures.txt a]
-    puts $channel "$output  $before"
-    puts $channel $figures
-    close $channel
+    write_figures [list $before [format "%-8s hold WNS %7.1f TNS %9.1f ps (fast, estimated)  changed cells %d  nets unrouted %d  %d s" \
+        $output $wns $tns $changed [dict size $nets] [expr {[clock seconds] - $start_time}]]]
     exit
 }
 
 # Detailed route
-# The same cap as the route stage: iterations 0 to 4, the three passes that route every net
-# and two that repair markers.
-set eco_iterations 4
-set_thread_count 14
-detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -droute_end_iter $eco_iterations -verbose 1
+# Iterations 0 to 2 route the nets without wires, and the rest repair markers, each pass about
+# halving them (run r11). The cap bounds the stage's time; the router stops earlier once no
+# marker is left.
+set eco_iterations 12
+# Eight threads keep the router near 23 GB, so that it fits beside a sign-off run; with
+# fourteen it reached 30 GB and was stopped by the kernel (run r12).
+set_thread_count 8
+if {[catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
+                -droute_end_iter $eco_iterations -verbose 1} message]} {
+    utl::error FLW 86 "ECO detailed route stopped: $message"
+}
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
 
@@ -191,9 +297,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/$output.spef
 read_spef $flow_dir/$output.spef
-set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
-set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
-set electrical [electrical_violations]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -202,12 +305,7 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-set figures [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
-    $output $wns $tns $electrical $violations $antenna_nets $changed \
-    [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]
-puts $before
-puts $figures
-set channel [open $flow_dir/reports/figures.txt a]
-puts $channel "$output  $before"
-puts $channel $figures
-close $channel
+write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps, hold WNS %7.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+    $output [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [electrical_violations] $violations $antenna_nets $changed \
+    [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]]

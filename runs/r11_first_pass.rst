@@ -188,3 +188,77 @@ router's crowded tiles::
 
 Its timing runs one session at a time, each of 12 to 14 minutes on this
 layout; func TT and shift SS had finished when it was stopped.
+
+Sign-off, second run
+--------------------
+
+``signoff run signoff/tcu.toml --record`` ran again on the same final layout
+(``-j 8``, started by hand, with the ECO of run r12 beside it). The command
+sizes its OpenROAD sessions by the database, and at 450 MB (870,000 filler
+cells among the 135,733 others) only one fits in memory at a time, so its
+six timing sessions ran one after another, 10 to 18 minutes each. After
+them come the audits, one session a mode, which trace every port by itself,
+once with the path exceptions held back and once with them; the shift audit
+had traced 1,001 of the 3,080 ports in 36 minutes (about 2.2 s a trace),
+which puts each audit near four hours. The run was stopped after 2.5 hours
+in that audit, so clocks, sdc, constrained, exceptions, power, ir, routing
+and the record have no verdict from it. routing, power and ir then ran
+alone (``--only``, own folder). power and ir passed every item but one, a
+pending row with nothing under it: 119 mW on the workload, and a static drop
+of 0.44% on VDD and 0.45% on VSS with ideal supplies on the 31 M7 pin shapes
+of each rail (limit 2.5%). The routing check was stopped in its tile reports
+after an hour, when the ECO of run r12 and this run together left no free
+memory. The second run's checks:
+
+============ ====== ======= ====================================================
+Check        Result Seconds Items and figures
+============ ====== ======= ====================================================
+lock         pass   0       2 of 2
+size         pass   83      2 of 2
+design       pass   85      14 of 14
+structure    pass   103     7 of 7
+antenna      fail   132     the kit has no antenna rules; the pending row had nothing under it
+bench        pass   139     16 of 16
+placement    pass   227     4 of 4
+coverage     pass   233     3 of 3
+equiv        pass   457     6 of 6
+grid         pass   625     7 of 7
+gatesim      pass   713     24 of 24
+crossings    pass   757     4 of 4
+mutants      pass   806     2 of 2
+lvs          open   1,240   6 of 7; 384 shorts (VDD to VSS among them)
+macros       pass   1,358   7 of 7
+rtl          pass   1,574   7 of 7
+drc          open   2,625   3 of 13; the same ten rules and 403 markers as the first run
+electrical   open   5,584   7 of 13; slew over 320 ps on 1,580 pins at SS, 1,393 at TT, 1,394 at FF
+parasitics   fail   5,592   3 of 4; the pending row had nothing under it
+corners      fail   5,598   11 of 12; the pending row had nothing under it
+slack        open   5,599   35 of 42; setup and every hold item
+============ ====== ======= ====================================================
+
+Slack by mode and corner (WNS in ps, failing endpoints of 45,559 in func and
+45,573 in shift)::
+
+  setup func SS   -85.3    337   msg_queue read_select to GRF thread 3 wd_in[101]
+  hold  func SS   -60.3  2,418   branch_inst[46] to r0_buffer data[242] SI
+  hold  func TT   -41.8  3,153
+  hold  func FF   -35.6  5,391
+  hold  shift SS  -73.7  2,447   s_axi_araddr[8] to the AXI read address register
+  hold  shift TT  -63.2  3,154
+  hold  shift FF  -54.3  5,378
+
+Of the 2,418 hold misses in func SS, 1,150 end on D pins and 1,104 on scan
+inputs between registers, and 164 come from ports (141 of them
+``dispatch_data``). The capture clock arrives later than the launch clock on
+every one of the register-to-register misses, by 0 to 100 ps. The registers
+behind gate clones (18,332) are clocked 61 ps later at SS than the ungated
+ones (2,088) on average, and the r0 buffer's port registers up to 93.5 ps
+after the mean arrival (66.1 ps at TT, 50.7 ps at FF), so the clocks check's
+port skew item, which allows 5% of the period (58.8 ps), would fail too.
+
+1,265 of the 1,678 slew misses that the flow's own extraction shows sit on
+scan-enable pins, at the ends of nets of over a hundred pins that the router
+laid out as long runs on thin layers (up to 2.3 ns of slew in the flow, 2.6
+ns in the sign-off). The flow's ECO counted no electrical violation, since
+its pattern looked for lines ending in ``VIOLATED`` and the report ends them
+in ``(VIOLATED)``, so its repair_design never ran.
