@@ -3,11 +3,10 @@
 
 import argparse
 import os
-import sys
 
 import klayout.db as db
 
-from check_gds_layers import CheckError, lyt_layers, plural, read_gds
+from check_gds_layers import CheckError, kit_folder, lyt_layers, plural, read_gds, run
 
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 
@@ -41,12 +40,7 @@ def main():
     parser.add_argument("--kit", default=None, help="ASAP7 platform folder (default $FLOW_HOME/platforms/asap7)")
     options = parser.parse_args()
 
-    kit = options.kit
-    if kit is None:
-        if not os.environ.get("FLOW_HOME"):
-            raise CheckError("neither --kit nor FLOW_HOME is set")
-        kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    numbers = layer_numbers(kit)
+    numbers = layer_numbers(kit_folder(options.kit))
     layout = read_gds(options.gds)
     tops = layout.top_cells()
     if len(tops) != 1:
@@ -83,9 +77,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"FAIL  {error}")
-        print("check-gds-keepout: check could not run")
-        sys.exit(1)
+    run(main, "check-gds-keepout")

@@ -86,6 +86,24 @@ def removed_layer_numbers(kit):
     return numbers, sources
 
 
+def kit_folder(kit):
+    if kit is not None:
+        return kit
+    if not os.environ.get("FLOW_HOME"):
+        raise CheckError("neither --kit nor FLOW_HOME is set")
+    return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+
+# Runs a check's main(); a CheckError means the check could not reach a verdict, which fails.
+def run(main, label):
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL  {error}")
+        print(f"{label}: check could not run")
+        sys.exit(1)
+
+
 def read_gds(path):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no such file")
@@ -108,12 +126,7 @@ def main():
     parser.add_argument("--kit", default=None, help="ASAP7 platform folder (default $FLOW_HOME/platforms/asap7)")
     options = parser.parse_args()
 
-    kit = options.kit
-    if kit is None:
-        if not os.environ.get("FLOW_HOME"):
-            raise CheckError("neither --kit nor FLOW_HOME is set")
-        kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    numbers, sources = removed_layer_numbers(kit)
+    numbers, sources = removed_layer_numbers(kit_folder(options.kit))
     layout = read_gds(options.gds)
 
     print(f"GDS: {options.gds}, {plural(layout.cells(), 'cell')}")
@@ -155,9 +168,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"FAIL  {error}")
-        print("check-gds-layers: check could not run")
-        sys.exit(1)
+    run(main, "check-gds-layers")
