@@ -72,6 +72,56 @@ proc repair_setup {{after_tree 0}} {
 }
 
 # Summary, worst paths and a picture of one stage
+# k-means of located items ({object x y} each) into a given number of groups, seeded evenly
+# along the items sorted by x; returns members and center of each group that is not empty
+proc cluster_by_location {items groups} {
+    set count [llength $items]
+    set sorted [lsort -integer -index 1 $items]
+    set centers {}
+    for {set g 0} {$g < $groups} {incr g} {
+        lappend centers [lrange [lindex $sorted [expr {(2 * $g + 1) * $count / (2 * $groups)}]] 1 2]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set members [lrepeat $groups {}]
+        foreach item $items {
+            lassign $item object x y
+            set best 0
+            set best_distance inf
+            set g 0
+            foreach center $centers {
+                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                if {$distance < $best_distance} {
+                    set best $g
+                    set best_distance $distance
+                }
+                incr g
+            }
+            lset members $best [concat [lindex $members $best] [list $item]]
+        }
+        set moved {}
+        foreach group $members center $centers {
+            if {![llength $group]} {
+                lappend moved $center
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 2]
+            }
+            lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+        if {$moved eq $centers} break
+        set centers $moved
+    }
+    set result {}
+    foreach group $members center $centers {
+        if {[llength $group]} { lappend result $group $center }
+    }
+    return $result
+}
+
 proc report_stage {stage} {
     set reports $::flow_dir/reports
     set block [ord::get_db_block]

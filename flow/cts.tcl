@@ -37,7 +37,9 @@ if {$step eq "hold"} {
     report_checks -path_delay min -group_path_count 500 -format end > $flow_dir/reports/cts.hold_before_repair.txt
     report_checks -path_delay min -group_path_count 3 >> $flow_dir/reports/cts.hold_before_repair.txt
     set hold_margin 5.0
-    set hold_buffer_percent 2
+    # With 2% (2,643 buffers, run r10) the final layout still missed hold on 5,391 endpoints at
+    # FF in sign-off (run r11), so the cap is 5%.
+    set hold_buffer_percent 5
     set cells_before [llength [$block getInsts]]
     # Reaching the cap stops the repair with RSZ-0060, which here only ends the step.
     if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
@@ -121,57 +123,13 @@ foreach inst [$block getInsts] {
     if {$sink_count <= $gate_group_size} continue
     set groups [expr {($sink_count + $gate_group_size - 1) / $gate_group_size}]
 
-    # k-means on the register locations, seeded evenly along the registers sorted by x
-    set sorted [lsort -integer -index 1 $sinks]
-    set centers {}
-    for {set g 0} {$g < $groups} {incr g} {
-        lappend centers [lrange [lindex $sorted [expr {(2 * $g + 1) * $sink_count / (2 * $groups)}]] 1 2]
-    }
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set members [lrepeat $groups {}]
-        foreach sink $sinks {
-            lassign $sink iterm x y
-            set best 0
-            set best_distance inf
-            set g 0
-            foreach center $centers {
-                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
-                if {$distance < $best_distance} {
-                    set best $g
-                    set best_distance $distance
-                }
-                incr g
-            }
-            lset members $best [concat [lindex $members $best] [list $sink]]
-        }
-        set moved_centers {}
-        set g 0
-        foreach group $members {
-            if {[llength $group]} {
-                set sum_x 0
-                set sum_y 0
-                foreach sink $group {
-                    incr sum_x [lindex $sink 1]
-                    incr sum_y [lindex $sink 2]
-                }
-                lappend moved_centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-            } else {
-                lappend moved_centers [lindex $centers $g]
-            }
-            incr g
-        }
-        if {$moved_centers eq $centers} break
-        set centers $moved_centers
-    }
-
     # The first group keeps the gate itself.
     set clock_net [[$inst findITerm CLK] getNet]
     set enable_net [[$inst findITerm ENA] getNet]
     set test_net [[$inst findITerm SE] getNet]
     set g 0
-    foreach group $members center $centers {
+    foreach {group center} [cluster_by_location $sinks $groups] {
         incr g
-        if {![llength $group]} continue
         lassign $center x y
         if {$g == 1} {
             $inst setLocation $x $y
