@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 
 # Hold repair, capped by the buffers it may add; reaching the cap (RSZ-0060) only ends it.
-# Each buffer takes about a second here (run r11).
+# Each buffer takes about half a second here (run r11).
 proc repair_hold {margin percent} {
     if {[sta::worst_slack_cmd min] * 1e12 >= $margin} return
     if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent \
@@ -151,60 +151,10 @@ proc split_slow_nets {} {
     utl::info FLW 87 "$split nets with slew misses split by $buffers buffers"
 }
 
-# k-means of located items ({object x y} each) into a given number of groups, seeded evenly
-# along the items sorted by x; returns members and center of each group that is not empty
-proc cluster_by_location {items groups} {
-    set count [llength $items]
-    set sorted [lsort -integer -index 1 $items]
-    set centers {}
-    for {set g 0} {$g < $groups} {incr g} {
-        lappend centers [lrange [lindex $sorted [expr {(2 * $g + 1) * $count / (2 * $groups)}]] 1 2]
-    }
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set members [lrepeat $groups {}]
-        foreach item $items {
-            lassign $item object x y
-            set best 0
-            set best_distance inf
-            set g 0
-            foreach center $centers {
-                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
-                if {$distance < $best_distance} {
-                    set best $g
-                    set best_distance $distance
-                }
-                incr g
-            }
-            lset members $best [concat [lindex $members $best] [list $item]]
-        }
-        set moved {}
-        foreach group $members center $centers {
-            if {![llength $group]} {
-                lappend moved $center
-                continue
-            }
-            set sum_x 0
-            set sum_y 0
-            foreach item $group {
-                incr sum_x [lindex $item 1]
-                incr sum_y [lindex $item 2]
-            }
-            lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        }
-        if {$moved eq $centers} break
-        set centers $moved
-    }
-    set result {}
-    foreach group $members center $centers {
-        if {[llength $group]} { lappend result $group $center }
-    }
-    return $result
-}
-
 # Repair
 global_route -start_incremental
 if {$step eq "hold"} {
-    repair_hold 5.0 0.5
+    repair_hold 5.0 1.0
 } else {
     if {$electrical > 0} {
         repair_design -max_utilization [expr {100 * $max_utilization}]
@@ -215,7 +165,7 @@ if {$step eq "hold"} {
     }
     # Hold at the slow corner: the gated registers are clocked later there than at the fast
     # one, so some port inputs miss hold only here (run r11).
-    repair_hold 0.0 0.25
+    repair_hold 0.0 0.5
 }
 
 # Only new and resized cells move in legalization.
@@ -270,8 +220,9 @@ if {$step eq "hold"} {
 
 # Detailed route
 # Iterations 0 to 2 route the nets without wires, and the rest repair markers, each pass about
-# halving them (run r11). The cap bounds the stage's time; the router stops earlier once no
-# marker is left.
+# halving them (run r11). Each of the first three still checks every window, about 24 minutes
+# on eight threads (run r12). The cap bounds the stage's time; the router stops earlier once
+# no marker is left.
 set eco_iterations 12
 # Eight threads keep the router near 23 GB, so that it fits beside a sign-off run; with
 # fourteen it reached 30 GB and was stopped by the kernel (run r12).

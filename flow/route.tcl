@@ -89,8 +89,8 @@ set overflow 0
 # Iterations are capped at 0 to 4. The router's iterations 0 to 2 rip up and route every net
 # (about 26 minutes each on this placement) and leave about 50,000 violations; from 3 on it
 # repairs markers, and iterations 3 and 4 took 19 and 7 minutes to 14,788 and 7,254 (run
-# r11). The ECO routes every net again with the same cap, so this count is the stage's
-# figure and sign-off counts what the ECO leaves.
+# r11). The ECO keeps these wires and repairs the markers further, so this count is the
+# stage's figure and sign-off counts what the ECO leaves.
 set route_iterations 4
 set_thread_count 14
 detailed_route -output_drc $flow_dir/reports/route.drc.rpt -drc_report_iter_step 1 \
