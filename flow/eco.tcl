@@ -220,13 +220,13 @@ if {$step eq "hold"} {
 
 # Detailed route
 # Iterations 0 to 2 route the nets without wires, and the rest repair markers, each pass about
-# halving them (run r11). Each of the first three still checks every window, about 24 minutes
+# halving them (run r11). Each of the first three still checks every window, 9 to 24 minutes
 # on eight threads (run r12). The cap bounds the stage's time; the router stops earlier once
 # no marker is left.
 set eco_iterations 12
-# Eight threads keep the router near 23 GB, so that it fits beside a sign-off run; with
-# fourteen it reached 30 GB and was stopped by the kernel (run r12).
-set_thread_count 8
+# The router needs about 30 GB here on eight threads as on fourteen (run r12), so nothing
+# large may run beside it.
+set_thread_count 14
 if {[catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
                 -droute_end_iter $eco_iterations -verbose 1} message]} {
     utl::error FLW 86 "ECO detailed route stopped: $message"

@@ -27,9 +27,11 @@ ECO on run r11's routed database with these changes:
   loads (k-means on the load locations, the same grouping as the clock gate
   clones).
 - The setup step also repairs hold at SS, capped at 0.25% of the cells.
-- The ECO's router runs on eight threads. With fourteen it reached 30 GB
-  next to a sign-off run and was stopped by the kernel (out of memory) in its
-  first iteration.
+- The router ran on eight threads. A first attempt on fourteen reached 30 GB
+  beside a sign-off run and was stopped by the kernel (out of memory) in its
+  first iteration. On eight it peaked at 30.0 GB as well, so the thread count
+  does not set the memory here, and the stage is back to fourteen threads
+  with nothing large beside it.
 
 ECO repair
 ----------
