@@ -237,9 +237,16 @@ while {[llength $queue]} {
 # for the buffer by the arrival measured in the pass before, and take the register mean
 # again, since the new loads on the tree move it. A macro within 8 ps of its target stays.
 # The plan's 60 ps advance left every macro input 30 to 96 ps of spare hold at the fast
-# corner, while 1,460 write and address inputs missed setup, so the advance is 30 ps.
+# corner, while 1,460 write and address inputs missed setup, so the advance was 30 ps. On run
+# r14's routed extraction at SS the registers' mean lay at 438.4 ps, 19 ps later than this
+# stage's estimate, and the macros at 350.7 to 419.2 ps, up to 49 ps earlier than estimated:
+# advances of 19 to 88 ps, with write slack of -85.0 to +39.6 ps and read slack of +85.7 to
+# +425.7 ps. The macros are now aimed at the register mean. Net choice is also kept within
+# 120 um of the pin: the one macro hung from a trunk net 227 um away (thread 3, even bank)
+# moved most, 49 ps, between the estimate and the extraction.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_clock_advance 30.0
+set macro_clock_advance 0.0
+set macro_clock_reach 120.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set buffer_delay {}
 set choice {}
@@ -259,11 +266,15 @@ foreach pass {1 2 3 4} {
         foreach entry $tree {
             lassign $entry net arrival x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $macro_clock_reach} continue
             set estimate [expr {$arrival + 1.7e-3 * $distance * $distance + [dict get $buffer_delay $name]}]
             set cost [expr {abs($estimate - $target)}]
             if {$best eq "" || $cost < [lindex $best 0]} {
                 set best [list $cost $net $arrival $distance]
             }
+        }
+        if {$best eq ""} {
+            utl::error FLW 98 "no register tree net within $macro_clock_reach um of $name/clk"
         }
         lassign $best cost net arrival distance
         dict set choice $name [list $net $arrival $distance]
