@@ -29,11 +29,13 @@ route: cts
 	ROUTE_STEP=detail scripts/stage.sh route $(FLOW_DIR)/route.odb flow/route.tcl flow/route_layers.tcl \
 	    $(PLACE_SETUP) $(STAMPS)/global_route.sha256 -- $(RUN_OPENROAD) flow/route.tcl
 
-# Hold at the fast corner first, then setup, slew and capacitance at the slow corner, each
-# routed again before the next
+# The macros' clocks trimmed at the slow corner first, then hold at the fast corner, then setup,
+# slew and capacitance at the slow corner, which routes what the steps before it changed
 eco: route
-	ECO_STEP=hold scripts/stage.sh eco_hold $(FLOW_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	ECO_STEP=clock scripts/stage.sh eco_clock $(FLOW_DIR)/eco_clock.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/route.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
+	ECO_STEP=hold scripts/stage.sh eco_hold $(FLOW_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco_clock.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
 	ECO_STEP=setup scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco_hold.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
 

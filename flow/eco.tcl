@@ -1,13 +1,13 @@
 # Timing, electrical and DRC ECO on the routed database
-# ECO_STEP=hold repairs hold at the fast corner, ECO_STEP=setup then repairs setup, slew and
-# capacitance and hold at the slow corner and routes the result. Each corner has a session of
-# its own, as in the tree stage.
+# ECO_STEP=clock trims the macros' clock arrivals at the slow corner, ECO_STEP=hold then repairs
+# hold at the fast corner, and ECO_STEP=setup repairs setup, slew and capacitance and hold at the
+# slow corner and routes the result. Each corner has a session of its own, as in the tree stage.
 #
-# Both steps keep the routed wires. A step removes only the wires of the nets whose cells are
+# Every step keeps the routed wires. A step removes only the wires of the nets whose cells are
 # new, resized or moved, and the router then works incrementally: on a database that holds
 # wires, its iterations 0 to 2 route only the nets without wires, and from iteration 3 it
-# repairs markers wherever they are, those left by the route stage too. The hold step leaves
-# its unrouted nets to the setup step, so the ECO routes once.
+# repairs markers wherever they are, those left by the route stage too. The clock and hold
+# steps leave their unrouted nets to the setup step, so the ECO routes once.
 
 source flow/common.tcl
 if {[info exists ::env(FLOW_DIR)]} {
@@ -16,8 +16,12 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 set start_time [clock seconds]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "hold"}]
-if {$step eq "hold"} {
+if {$step eq "clock"} {
     set input route
+    set output eco_clock
+    read_libraries
+} elseif {$step eq "hold"} {
+    set input eco_clock
     set output eco_hold
     foreach file $liberty_files {
         read_liberty [string map {_SS_ _FF_} $file]
@@ -27,7 +31,7 @@ if {$step eq "hold"} {
     set output eco
     read_libraries
 } else {
-    utl::error FLW 82 "ECO_STEP must be hold or setup, not $step"
+    utl::error FLW 82 "ECO_STEP must be clock, hold or setup, not $step"
 }
 
 # Routed layout and its parasitics
@@ -76,6 +80,11 @@ global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -placement
 read_spef $flow_dir/route.spef
 set side [expr {$step eq "hold" ? "min" : "max"}]
+# Parasitics again after an edit: new nets are estimated from their placement, the rest extracted.
+proc annotate {} {
+    estimate_parasitics -placement
+    read_spef $::flow_dir/route.spef
+}
 set wns [expr {1e12 * [sta::worst_slack_cmd $side]}]
 set electrical [electrical_violations]
 set before [format "%s before: WNS %.1f TNS %.1f ps (%s), %d electrical, %d DRC markers from the route stage" \
@@ -155,9 +164,212 @@ proc split_slow_nets {} {
     utl::info FLW 87 "$split nets with slew misses split by $buffers buffers"
 }
 
+# Macro clock trim
+# The tree stage aims each macro's clock at the register mean from placement estimates. On run
+# r14's routed extraction at SS the registers came 19 ps later than estimated and the macros
+# up to 49 ps earlier, 19 to 88 ps before the mean, and the macros' write inputs missed setup by
+# up to 85.0 ps while their read paths kept 85.7 to 425.7 ps. A macro whose write inputs miss
+# setup gets delay between its clock buffer and its clock pin, a chain of buffers beside the
+# pin, for half the difference between its read and write slack, but no later than
+# macro_late_limit after the register mean: the delay comes off its inputs' hold at the fast
+# corner, which the hold step then repairs. Each chain is measured after it is built, and a
+# macro short of its delay by more than half a buffer gets another, up to macro_chain_limit.
+set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_late_limit 10.0
+set macro_chain_limit 8
+
+proc sta_name {name} { return [string map {\\ {}} $name] }
+
+# Worst setup slack of a macro's data inputs and of its outputs, in ps
+proc macro_slacks {name} {
+    set cell [get_cells [sta_name $name]]
+    set write 1e9
+    set read 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && [get_property $pin is_clock] != 1} {
+            set write [expr {min($write, $slack)}]
+        } elseif {$direction eq "output"} {
+            set read [expr {min($read, $slack)}]
+        }
+    }
+    return [list $write $read]
+}
+
+# Clock arrivals are taken midway between early and late, as sign-off takes the register mean.
+proc mid_arrival {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc macro_clock_arrival {name} {
+    return [mid_arrival [get_pins [sta_name $name]/clk]]
+}
+
+# Puts one more buffer in front of a macro's clock pin. The pin's net is replaced by two new
+# nets, so that neither takes the extraction of the old one.
+proc add_macro_delay {inst count} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    set old_net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 99 "$name/clk has no driver"
+    }
+    set base [string map {. _ [ {} ] {} \\ {}} $name]_clock_delay_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_delay_buffer] $base]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $driver disconnect
+    $clock_pin disconnect
+    odb::dbNet_destroy $old_net
+    set input_net [odb::dbNet_create $block ${base}_in]
+    set output_net [odb::dbNet_create $block ${base}_out]
+    foreach net [list $input_net $output_net] { $net setSigType CLOCK }
+    $driver connect $input_net
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $clock_pin connect $output_net
+}
+
+proc trim_macro_clocks {} {
+    set block [ord::get_db_block]
+    set mean [mean_clock_arrival clk]
+    set wanted {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        lassign [macro_slacks $name] write read
+        set arrival [macro_clock_arrival $name]
+        set delay [expr {min(($read - $write) / 2.0, $mean + $::macro_late_limit - $arrival)}]
+        utl::info FLW 100 [format "%s/clk at %.1f ps (register mean %.1f), write slack %.1f, read slack %.1f ps" \
+            [sta_name $name] $arrival $mean $write $read]
+        if {$write >= $::setup_margin || $delay < 5.0} continue
+        dict set wanted $name [list $inst $arrival $delay 0]
+    }
+    # One buffer each first, to measure a buffer's delay at each pin
+    set round 0
+    while {[dict size $wanted] && $round < $::macro_chain_limit} {
+        incr round
+        dict for {name entry} $wanted {
+            lassign $entry inst start delay count
+            set step_delay [expr {$count == 0 ? 0.0 : ([macro_clock_arrival $name] - $start) / $count}]
+            if {$count > 0 && $step_delay < 1.0} {
+                utl::warn FLW 102 [format "%s/clk: %d buffers added %.1f ps, so no more are added" \
+                    [sta_name $name] $count [expr {$count * $step_delay}]]
+                dict unset wanted $name
+                continue
+            }
+            set more [expr {$count == 0 ? 1 : int(round(($delay - ($count * $step_delay)) / $step_delay))}]
+            set more [expr {min($more, $::macro_chain_limit - $count)}]
+            if {$more <= 0} {
+                dict unset wanted $name
+                continue
+            }
+            for {set i 0} {$i < $more} {incr i} {
+                incr count
+                add_macro_delay $inst $count
+            }
+            dict set wanted $name [list $inst $start $delay $count]
+        }
+        annotate
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        lassign [macro_slacks $name] write read
+        utl::info FLW 101 [format "%s/clk trimmed to %.1f ps (register mean %.1f), write slack %.1f, read slack %.1f ps" \
+            [sta_name $name] [macro_clock_arrival $name] [mean_clock_arrival clk] $write $read]
+    }
+}
+
+# Port registers on late leaves
+# Sign-off holds the registers on port paths within 58.8 ps (5% of the period) of the clock's
+# mean arrival, each register's arrival taken midway between its early and late one. On run
+# r14's routed extraction the r0 buffer's data registers, on a late leaf, lay 61.3 ps after the
+# mean at SS by their late arrival. A port register more than port_skew_target after the mean
+# moves from its leaf net to the net that feeds the leaf's buffer, which is earlier by that
+# buffer's delay, at most port_feed_limit registers to a feed net so that its slew holds.
+# Both nets are renamed, so that they take placement estimates instead of the old extraction,
+# and lose their wires.
+source flow/port_registers.tcl
+set port_skew_target 45.0
+set port_feed_limit 12
+
+proc late_port_registers {} {
+    set mean [mean_clock_arrival clk]
+    set ports [port_registers]
+    set late {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $ports [get_full_name $cell]]} continue
+        set on_axi 0
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] eq "axi_clk"} { set on_axi 1 }
+        }
+        if {$on_axi} continue
+        set offset [expr {[mid_arrival $pin] - $mean}]
+        lappend late [list $pin $offset]
+    }
+    return [lsort -real -decreasing -index 1 $late]
+}
+
+proc rehang_late_port_registers {} {
+    set late [late_port_registers]
+    utl::info FLW 103 [format "port registers of clk: worst %.1f ps after the mean (midway arrivals, target %.1f ps)" \
+        [lindex $late 0 1] $::port_skew_target]
+    set moved 0
+    set feeds {}
+    set changed {}
+    foreach entry $late {
+        lassign $entry pin offset
+        if {$offset <= $::port_skew_target} break
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        set driver ""
+        foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            utl::warn FLW 104 [format "%s lies %.1f ps after the mean on a net not driven by a clock buffer" \
+                [get_full_name $pin] $offset]
+            continue
+        }
+        set feed [[$driver findITerm A] getNet]
+        set gain [expr {[mid_arrival [get_pins [$driver getName]/Y]] - [mid_arrival [get_pins [$driver getName]/A]]}]
+        if {[dict exists $feeds [$feed getName]] && [dict get $feeds [$feed getName]] >= $::port_feed_limit} continue
+        dict incr feeds [$feed getName]
+        utl::info FLW 105 [format "%s: %.1f ps after the mean, moves from %s to %s (%.1f ps earlier at the buffer)" \
+            [get_full_name $pin] $offset [$leaf getName] [$feed getName] $gain]
+        $iterm disconnect
+        $iterm connect $feed
+        dict set changed [$leaf getName] $leaf
+        dict set changed [$feed getName] $feed
+        incr moved
+    }
+    foreach net [dict values $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        $net rename [$net getName]_eco
+    }
+    if {$moved} {
+        annotate
+        set late [late_port_registers]
+    }
+    utl::info FLW 106 [format "%d port registers moved; worst now %.1f ps after the mean" $moved [lindex $late 0 1]]
+}
+
 # Repair
 global_route -start_incremental
-if {$step eq "hold"} {
+if {$step eq "clock"} {
+    trim_macro_clocks
+    rehang_late_port_registers
+} elseif {$step eq "hold"} {
     repair_hold 5.0 1.0
 } else {
     if {$electrical > 0} {
@@ -257,17 +469,28 @@ proc unwire {nets} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
+# Each changed cell is listed in reports/STEP.changed.txt: name, master and location before and
+# after, in microns.
 set changed 0
 set nets {}
+set changes [open $flow_dir/reports/$output.changed.txt w]
+puts $changes "# cell  master_before  x_before y_before  master_after  x_after y_after"
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $previous $name] && [dict get $previous $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $previous $name] && [dict get $previous $name] eq $now} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set was [expr {[dict exists $previous $name] ? [dict get $previous $name] : {new {}}}]
+    set was_xy [lmap v [lindex $was 1] { format %.3f [expr {$v / double($dbu)}] }]
+    set now_xy [lmap v [lindex $now 1] { format %.3f [expr {$v / double($dbu)}] }]
+    puts $changes [join [list [sta_name $name] [lindex $was 0] {*}$was_xy [lindex $now 0] {*}$now_xy] "  "]
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
 }
+close $changes
 unwire [dict values $nets]
 utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets lose their wires"
 
@@ -331,6 +554,16 @@ dict for {y spans} $cleared {
 utl::info FLW 88 "$refill fillers close the gaps around the changed cells"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
+if {$step eq "clock"} {
+    # Figures on the placement estimates of the new nets; the routing follows in the setup step.
+    annotate
+    set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+    finish_stage $output
+    write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps (slow, estimated)  changed cells %d  nets unrouted %d  %d s" \
+        $output $wns $tns $changed [dict size $nets] [expr {[clock seconds] - $start_time}]]]
+    exit
+}
 if {$step eq "hold"} {
     # Figures on the placement estimates of the changed nets; the routing follows in the
     # setup step.

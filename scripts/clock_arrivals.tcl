@@ -39,24 +39,10 @@ proc summary {name values} {
 }
 
 # Register groups
-# A register is gated when its clock pin is driven by a clock gate, and a port register when
-# it captures from an input port or launches to an output port through logic alone.
-# The scan ports are left out: the chains' first and last flops reach them only in shift mode.
-set port_registers {}
-set func_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![string match {scan_*} [get_name $port]] && [get_name $port] ne "test_mode"} { lappend func_inputs $port }
-}
-set func_outputs {}
-foreach port [all_outputs] {
-    if {![string match {scan_out*} [get_name $port]]} { lappend func_outputs $port }
-}
-foreach pin [get_fanout -from $func_inputs -endpoints_only -flat] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-foreach pin [get_fanin -to $func_outputs -startpoints_only -flat] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
+# A register is gated when its clock pin is driven by a clock gate; port registers are those of
+# flow/port_registers.tcl.
+source flow/port_registers.tcl
+set port_registers [port_registers]
 
 # The AXI slave's registers sit behind the AXI clock gate, on the generated clock axi_clk, which
 # OpenSTA also counts as clk. They are a clock of their own: their port registers are measured
