@@ -720,21 +720,34 @@ is 30 ps. Most inputs are driven through several gates, not straight from a
 flop, and in run r10 only 24 of the 3,168 inputs missed hold after the tree,
 against 45 on a balanced tree. The read path gains the advance.
 
+On run r14's routed extraction at SS the advance came out at 19 to 88 ps
+(late arrivals against a register mean of 438.4 ps, 19 ps later than the tree
+stage's estimate; one macro hung from a trunk net 227 um away moved 49 ps),
+and the macros' write inputs missed setup by up to 85.0 ps while their read
+paths kept 85.7 to 425.7 ps. From run r15 the tree stage aims the macros at
+the register mean (advance 0) from taps within 120 um, and the ECO's clock
+step measures each macro on the routed extraction: a macro whose write inputs
+miss setup gets a chain of buffers before its clock pin, for half the
+difference between its read and write slack, and at most 10 ps past the
+register mean. Its inputs' hold at the fast corner is left to the ECO's hold
+step. Tried on r14's routed database, the step took the worst write slack from
+-85.0 to -6.9 ps with 17 buffers (new nets estimated).
+
 The read path runs from the macro through the read chain to the staging
 register of the pipe. Its budget at the slow corner is an estimate.
 
 ======================================= ==========
 Step                                    Delay (ps)
 ======================================= ==========
-macro clock, hung early                 -30
+macro clock, at the register mean       0
 macro clock to output, 218 derated 10%  240
 route select                            30
 three read chain links                  180
 derate, 5% of the 450 ps above          23
 setup                                   30
 setup uncertainty                       35
-total                                   508
-slack at 1,176 ps                       668
+total                                   538
+slack at 1,176 ps                       638
 ======================================= ==========
 
 Size estimate

@@ -398,11 +398,14 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend fill_by_row [$box yMin] [list $inst [$box xMin] [$box xMax]]
 }
+# Where each grown cell was put by the repair, before any legalization moves it
 set grown {}
+set grown_at {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] eq [[$inst getMaster] getName]} continue
     lappend grown $inst
+    dict set grown_at $name [$inst getLocation]
 }
 # Clears the fill under and beside each grown cell, within reach of it in its own row and under
 # its outline in the rows above and below.
@@ -443,20 +446,114 @@ foreach inst [$block getInsts] {
     lappend held $inst
 }
 # Where the rows are packed, the cleared fill may leave a new cell no legal site (DPL-0036 on 15
-# of run r14's 63 hold buffers). The reach then doubles, up to 8 um, and legalization runs again.
+# of the 4,276 hold buffers of run r14's first ECO). The reach then doubles, up to 8 um, and
+# legalization runs again. With 8 um cleared, 18 of 3,486 hold buffers of a later trial on the
+# same database still found no site, so as a last resort the cells within neighbour_reach of
+# each unplaced one, clock tree cells aside, may move as well; the nets of those that move lose
+# their wires with the rest.
+set neighbour_reach 10.0
+proc unplaced_instances {log} {
+    set found {}
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $log] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+# The repair may put a buffer for a macro pin on the macro itself, where no row runs (run r14's
+# trial: the first unplaced buffer lay at x = 17.9 um, over the west column). Such a cell moves
+# to the macro's side that faces the core's middle, a micron clear of it.
+proc move_off_macros {inst} {
+    global dbu
+    set block [ord::get_db_block]
+    set middle [[$block getCoreArea] xCenter]
+    lassign [$inst getLocation] x y
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        if {([$box xMin] + [$box xMax]) / 2 < $middle} {
+            set x [expr {[$box xMax] + round(1.0 * $dbu)}]
+        } else {
+            set x [expr {[$box xMin] - [[$inst getMaster] getWidth] - round(1.0 * $dbu)}]
+        }
+        $inst setLocation $x $y
+        return
+    }
+}
+# Sets PLACED every held cell within reach microns of one of the stuck cells, except those that
+# drive a clock net; returns how many.
+proc free_neighbours {stuck reach} {
+    global held dbu grown_at
+    set bucket [expr {round($reach * $dbu)}]
+    set near {}
+    foreach inst $stuck {
+        set name [$inst getName]
+        lassign [expr {[dict exists $grown_at $name] ? [dict get $grown_at $name] : [$inst getLocation]}] x y
+        dict set near [expr {$x / $bucket}],[expr {$y / $bucket}] 1
+    }
+    set freed 0
+    set still {}
+    foreach inst $held {
+        lassign [$inst getLocation] x y
+        set bx [expr {$x / $bucket}]
+        set by [expr {$y / $bucket}]
+        set close 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near [expr {$bx + $dx}],[expr {$by + $dy}]]} { set close 1 }
+            }
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$close && !$clock} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        } else {
+            lappend still $inst
+        }
+    }
+    set held $still
+    return $freed
+}
 set placed 0
+set neighbours_freed -1
 while {!$placed} {
-    if {![catch {detailed_placement} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
         set placed 1
         break
     }
-    if {$reach >= round(8.0 * $dbu)} {
-        utl::error FLW 89 "ECO legalization failed with fill cleared 8 um around each new or resized cell: $message"
+    if {$reach < round(8.0 * $dbu)} {
+        set reach [expr {2 * $reach}]
+        utl::warn FLW 79 [format "ECO legalization failed; clearing fill %.0f um around each new or resized cell" \
+            [expr {$reach / double($dbu)}]]
+        clear_fill $grown $reach
+        continue
     }
-    set reach [expr {2 * $reach}]
-    utl::warn FLW 79 [format "ECO legalization failed; clearing fill %.0f um around each new or resized cell" \
-        [expr {$reach / double($dbu)}]]
-    clear_fill $grown $reach
+    if {$neighbours_freed >= 0} {
+        utl::error FLW 89 "ECO legalization failed with fill cleared 8 um around each new or resized cell and the cells beside the unplaced ones free: $message"
+    }
+    set stuck [unplaced_instances $log]
+    if {![llength $stuck]} {
+        utl::error FLW 108 "ECO legalization failed and no unplaced cell was named: $message"
+    }
+    foreach inst $stuck {
+        set name [$inst getName]
+        if {[dict exists $grown_at $name]} { $inst setLocation {*}[dict get $grown_at $name] }
+        move_off_macros $inst
+        dict set grown_at $name [$inst getLocation]
+    }
+    clear_fill $stuck [expr {round($neighbour_reach * $dbu)}]
+    set neighbours_freed [free_neighbours $stuck $neighbour_reach]
+    lassign [[lindex $stuck 0] getLocation] x y
+    utl::warn FLW 107 [format "ECO legalization failed on %d cells with fill cleared 8 um (the first at %.1f, %.1f um); %d cells within %.0f um of them may move" \
+        [llength $stuck] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $neighbours_freed $neighbour_reach]
 }
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -518,7 +615,7 @@ proc fill_gap {x0 x1 y flavour orient} {
     set x $x0
     while {$x < $x1} {
         set master [expr {$x1 - $x >= 2 * $::site_dbu ? "FILLER_ASAP7_75t_$flavour" : "FILLERxp5_ASAP7_75t_$flavour"}]
-        set fill [odb::dbInst_create $block [[ord::get_db] findMaster $master] ECOFILL_$refill]
+        set fill [odb::dbInst_create $block [[ord::get_db] findMaster $master] ECOFILL_${::output}_$refill]
         $fill setOrient $orient
         $fill setLocation $x $y
         $fill setPlacementStatus PLACED
