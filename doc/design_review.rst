@@ -336,7 +336,13 @@ r11 as its reason.
        layout the same registers, on a late leaf of the tree, lie 61.3 ps
        after the mean of all registers at SS (55.8 ps after the port
        registers' own mean) and 45.4 ps at FF, so the case is not closed
-       at SS. The sign-off's own verdict waits for a final layout.
+       at SS. The ECO's clock step (commit 929389c) now moves each port
+       register that lies more than 45 ps after the mean, by arrivals taken
+       midway between early and late as the sign-off takes them, from its
+       leaf to the net that feeds the leaf's buffer; tried on r14's routed
+       database it moved 16 of the r0 buffer's data registers and took the
+       worst from 60.4 to 53.1 ps (moved nets estimated). The sign-off's own
+       verdict waits for a final layout.
      - ``make clock-arrivals``; the sign-off clocks check (port skew)
    * - DR-25
      - The FPU pins (north half of the east edge) were fed from the chain's
@@ -374,8 +380,20 @@ r11 as its reason.
        endpoints. On the extraction of r14's routed layout, before the
        ECO, the write data of thread 3's even macro misses by -85.0 ps from
        the FPU queue's read select, with the macro's clock pin 126 ps ahead
-       of the launching register (21 ps planned at the tree stage).
-     - setup at SS in the sign-off
+       of the launching register (21 ps planned at the tree stage). Across
+       the twelve macros the routed advance was 19 to 88 ps (registers 19 ps
+       later than estimated, macros up to 49 ps earlier), with write slack
+       of -85.0 to +39.6 ps and read slack of +85.7 to +425.7 ps. Fixed
+       another way: the tree stage aims the macros at the register mean
+       from taps within 120 um (commit 910625a; run r15's estimate puts
+       them 10.7 ps after to 8.1 ps before the mean), and the ECO's clock
+       step delays each macro whose write inputs still miss, by chains of
+       buffers before its clock pin (commit 929389c; on r14's routed
+       database the worst write slack went from -85.0 to -6.9 ps with 17
+       buffers, new nets estimated). Open until a final layout is signed
+       off.
+     - setup at SS in the sign-off; the ECO clock step's report lines
+       (``runs/r15_macro_clock.rst``)
    * - DR-27
      - Route 120 min and ECO 146 min, sign-off up to the timing checks 1.6 h,
        then one audit per mode of 3.8 h one after the other, because the
@@ -418,7 +436,12 @@ against run r14's databases (``runs/r14_relief.rst``).
        lie at -5.5 ps (5 of 60 failing) and the front gates' at +3.7 ps at
        SS, the second word's at +455 ps; the worst setup endpoints after the
        tree and at global route are the r0 buffer's data (-17.3 and
-       -9.7 ps). Open: the head and front enables stay at the edge.
+       -9.7 ps). Open: the head and front enables stay at the edge. Run
+       r15 (the fetch word free-running, otherwise the same RTL) put
+       thread 5's head gate clones at -63.7 ps after the tree, the worst
+       endpoints of the run; setup repair at global route brought them
+       back (worst there: the front gate at -4.6 ps). The grant is still in
+       both enables.
      - setup by gate enable at SS (r14 record); setup at SS in the sign-off
    * - DR-29
      - The starting utilization margin is about 38 um2 (52.44% against

@@ -385,19 +385,14 @@ if {$step eq "clock"} {
 }
 
 # Room for new and resized cells
-# The rows are filled since the route stage, so fill cells give way to each new or resized cell
-# before legalization: in its own row a micron to either side of it, and in the rows above and
-# below under its outline.
+# The rows are filled since the route stage. All fill comes out before legalization and goes back
+# after it, as the route stage placed it: the filler placer fills each gap greedily from the
+# widest decap, so every gap that the ECO leaves alone gets the same cells in the same places
+# (203,687 of them again on run r14's routed layout, in 4 s). An earlier form cleared fill around
+# each new cell and refilled by script, which had not ended after 14 minutes for 3,486 hold
+# buffers.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_y [[$block getCoreArea] yMin]
-set reach [expr {round(1.0 * $dbu)}]
-set fill_by_row {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    set box [$inst getBBox]
-    dict lappend fill_by_row [$box yMin] [list $inst [$box xMin] [$box xMax]]
-}
+remove_fillers
 # Where each grown cell was put by the repair, before any legalization moves it
 set grown {}
 set grown_at {}
@@ -407,34 +402,6 @@ foreach inst [$block getInsts] {
     lappend grown $inst
     dict set grown_at $name [$inst getLocation]
 }
-# Clears the fill under and beside each grown cell, within reach of it in its own row and under
-# its outline in the rows above and below.
-set cleared {}
-proc clear_fill {grown reach} {
-    global fill_by_row cleared core_y row_height
-    foreach inst $grown {
-        set box [$inst getBBox]
-        set row_y [expr {[$box yMin] - ([$box yMin] - $core_y) % $row_height}]
-        foreach y [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
-            if {![dict exists $fill_by_row $y]} continue
-            set margin [expr {$y == $row_y ? $reach : $reach - round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-            set x0 [expr {[$box xMin] - max(0, $margin)}]
-            set x1 [expr {[$box xMax] + max(0, $margin)}]
-            set kept {}
-            foreach entry [dict get $fill_by_row $y] {
-                lassign $entry fill fill_x0 fill_x1
-                if {$fill_x1 <= $x0 || $fill_x0 >= $x1} {
-                    lappend kept $entry
-                    continue
-                }
-                dict lappend cleared $y [list $fill_x0 $fill_x1]
-                odb::dbInst_destroy $fill
-            }
-            dict set fill_by_row $y $kept
-        }
-    }
-}
-clear_fill $grown $reach
 
 # Only new and resized cells move in legalization.
 set held {}
@@ -445,12 +412,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend held $inst
 }
-# Where the rows are packed, the cleared fill may leave a new cell no legal site (DPL-0036 on 15
-# of the 4,276 hold buffers of run r14's first ECO). The reach then doubles, up to 8 um, and
-# legalization runs again. With 8 um cleared, 18 of 3,486 hold buffers of a later trial on the
-# same database still found no site, so as a last resort the cells within neighbour_reach of
-# each unplaced one, clock tree cells aside, may move as well; the nets of those that move lose
-# their wires with the rest.
+# Should a new cell find no legal site (DPL-0036), the cells within neighbour_reach of each one
+# that found none, clock tree cells aside, may move as well, once; the nets of those that move
+# lose their wires with the rest.
 set neighbour_reach 10.0
 proc unplaced_instances {log} {
     set found {}
@@ -529,15 +493,8 @@ while {!$placed} {
         set placed 1
         break
     }
-    if {$reach < round(8.0 * $dbu)} {
-        set reach [expr {2 * $reach}]
-        utl::warn FLW 79 [format "ECO legalization failed; clearing fill %.0f um around each new or resized cell" \
-            [expr {$reach / double($dbu)}]]
-        clear_fill $grown $reach
-        continue
-    }
     if {$neighbours_freed >= 0} {
-        utl::error FLW 89 "ECO legalization failed with fill cleared 8 um around each new or resized cell and the cells beside the unplaced ones free: $message"
+        utl::error FLW 89 "ECO legalization failed with the cells beside the unplaced ones free: $message"
     }
     set stuck [unplaced_instances $log]
     if {![llength $stuck]} {
@@ -549,10 +506,9 @@ while {!$placed} {
         move_off_macros $inst
         dict set grown_at $name [$inst getLocation]
     }
-    clear_fill $stuck [expr {round($neighbour_reach * $dbu)}]
     set neighbours_freed [free_neighbours $stuck $neighbour_reach]
     lassign [[lindex $stuck 0] getLocation] x y
-    utl::warn FLW 107 [format "ECO legalization failed on %d cells with fill cleared 8 um (the first at %.1f, %.1f um); %d cells within %.0f um of them may move" \
+    utl::warn FLW 107 [format "ECO legalization failed on %d cells (the first at %.1f, %.1f um); %d cells within %.0f um of them may move" \
         [llength $stuck] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $neighbours_freed $neighbour_reach]
 }
 foreach inst $held {
@@ -591,64 +547,19 @@ close $changes
 unwire [dict values $nets]
 utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets lose their wires"
 
-# Refill
-# What legalization left free of the cleared fill takes plain fillers of its left neighbour's
-# threshold flavour. Decaps would break spacing to the routed wires beside them.
-set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_orient {}
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+# Refill with the route stage's fill cells
+set fill_cells {}
+foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_L DECAPx${size}_ASAP7_75t_SL
 }
-set occupied {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set y [expr {[$box yMin] - ([$box yMin] - $core_y) % $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
-        if {[dict exists $cleared $y]} {
-            dict lappend occupied $y [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
-        }
-    }
+lappend fill_cells FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+utl::teeStringBegin
+filler_placement $fill_cells
+set fill_log [utl::teeStringEnd]
+if {![regexp {Placed (\d+) filler instances} $fill_log -> refill]} {
+    utl::error FLW 109 "no count in the filler placer's output"
 }
-set refill 0
-proc fill_gap {x0 x1 y flavour orient} {
-    upvar refill refill
-    set block [ord::get_db_block]
-    set x $x0
-    while {$x < $x1} {
-        set master [expr {$x1 - $x >= 2 * $::site_dbu ? "FILLER_ASAP7_75t_$flavour" : "FILLERxp5_ASAP7_75t_$flavour"}]
-        set fill [odb::dbInst_create $block [[ord::get_db] findMaster $master] ECOFILL_${::output}_$refill]
-        $fill setOrient $orient
-        $fill setLocation $x $y
-        $fill setPlacementStatus PLACED
-        set x [expr {$x + [[$fill getMaster] getWidth]}]
-        incr refill
-    }
-}
-dict for {y spans} $cleared {
-    set cells [lsort -integer -index 0 [dict get $occupied $y]]
-    set orient [dict get $row_orient $y]
-    foreach span [lsort -integer -unique -index 0 $spans] {
-        lassign $span x0 x1
-        set x $x0
-        set left ""
-        foreach cell $cells {
-            lassign $cell cell_x0 cell_x1 master
-            if {$cell_x1 <= $x} {
-                set left $master
-                continue
-            }
-            if {$cell_x0 >= $x1} break
-            if {$cell_x0 > $x} {
-                fill_gap $x $cell_x0 $y [expr {[string match *_SL $left] ? "SL" : "L"}] $orient
-            }
-            set x [expr {max($x, $cell_x1)}]
-            set left $master
-        }
-        if {$x < $x1} {
-            fill_gap $x $x1 $y [expr {[string match *_SL $left] ? "SL" : "L"}] $orient
-        }
-    }
-}
-utl::info FLW 88 "$refill fillers close the gaps around the changed cells"
+utl::info FLW 88 "$refill fill cells back in the rows"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/$output.congestion.rpt
 
 if {$step eq "clock"} {
