@@ -315,9 +315,11 @@ sat behind clock gates. The port registers of the core clock now run on the
 ungated clock (RTL since commit 2d9986e): on the tree stage's database of run
 r14 they lie within 50.3 ps of the mean at SS and 34.5 ps at FF, measured by
 ``make clock-arrivals`` on placement estimates, not yet on a final layout.
-The sign-off run's port audit did not finish on any layout, so the budgets
-have been checked only on the placed database, by the early sign-off run in
-CI.
+The sign-off command's port audits, which had not finished on any layout
+before, ran to their end on run r14's routed layout (before its ECO), where
+its sdc check passed 21 of 21 items in 14,321 s; the budgets are also checked
+on the placed database by the early sign-off run in CI. No final layout has
+been judged since run r11.
 
 The FPU, EM and send operand data outputs and the fetch word register now
 follow their sources every cycle. The outputs change only when the block

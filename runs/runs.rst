@@ -14,6 +14,10 @@ ECO repair's, with new nets estimated from placement, its hold figure the FF
 step's, and its area and cells those after the hold step. Run r13's hold figure is the tree stage's at FF after its repair. Run r14's
 setup figures are on the extraction of the routed layout before the ECO, and
 its hold figure is the ECO's starting point at FF on the same extraction.
+Run r15's setup figures are global route's, its hold figure, area and cells the
+tree stage's, and its DRC figure the router's after iteration 5, where the
+route stage was stopped; the trial of the ECO's new steps on r14's routed
+database is in r15's record.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -28,16 +32,19 @@ r7    review fixes, first pass     global route -109.5   -43,119   -121.0 271,42
 r8    channel width and density    global place n/a      n/a       n/a    156,676   n/a    n/a        n/a
 r9    macro columns at both edges  global place n/a      n/a       n/a    13,628    n/a    n/a        127,798
 r10   first routed run             detail route -15.9    -21.7     -75.3  0         50,245 18,681     134,743
-r11   first full pass, GDS         GDS          -85.3     -2,933.9  -42.5  0         7,550  18,766     135,733
-r12   incremental ECO on r11       ECO route    -20.0     -4,494    -45.0  n/a       9,825  18,761     135,693
-r13   bus order, balanced tree,  detail route -71.9     -4,082    -58.6  0         11,745 19,420     141,567
+r11   first full pass, GDS         GDS          -85.3    -2,933.9  -42.5  0         7,550  18,766     135,733
+r12   incremental ECO on r11       ECO route    -20.0    -4,494    -45.0  n/a       9,825  18,761     135,693
+r13   bus order, balanced tree,    detail route -71.9    -4,082    -58.6  0         11,745 19,420     141,567
       scan-enable repair, fill
-r14   port registers ungated,    detail route -85.0     -9,319    -34.5  0         0      19,655     144,616
+r14   port registers ungated,      detail route -85.0    -9,319    -34.5  0         0      19,655     144,616
       relief screen
+r15   macros at register mean,     global route -14.0    -79.9     -44.7  0         12,069 19,271     141,173
+      fetch word free-running
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r3_area_synthesis`, :doc:`r4_scan_stitch`, :doc:`r5_cts_trials`, :doc:`r6_clock_gate_clones`,
 :doc:`r7_first_pass`, :doc:`r8_congestion`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
-:doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`.
+:doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
+:doc:`r15_macro_clock`.

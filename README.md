@@ -19,21 +19,29 @@ there, as do placement, grid, macros, power and IR drop; drc, lvs, electrical an
 r13 (runs/r13_closure.rst) took each miss class at its cause before routing, and run r14
 (runs/r14_relief.rst) put the port registers on the ungated clock and a relief screen over the
 router's crowded tiles: its tree stage has the port registers within 50.3 ps of the mean at SS
-(58.8 ps allowed; 61.3 ps on the routed extraction), setup at -9.7 ps on global-route estimates, and its router ended with no marker after its iteration 12 (r13 was stopped at 11,745 after iteration 4). Its extracted setup after routing is -85.0 ps at SS; its ECO repaired hold but had not finished its setup step and route when the work stopped, so r14 has no final layout.
-No run since r11 has reached a final layout, so clocks, sdc, constrained and exceptions have never
-had a verdict: the command's port audits trace each port by itself (about 3 s a port, 1,030 ports
-in 50 minutes on run r11's layout), so a full sign-off run takes longer than a working session.
+(58.8 ps allowed; 61.3 ps on the routed extraction), setup at -9.7 ps on global-route estimates,
+and its router ended with no marker after its iteration 12. Its extracted setup after routing is
+-85.0 ps at SS, led by the macros' write data with the macros clocked 19 to 88 ps before the
+register mean. Run r15 (runs/r15_macro_clock.rst) aims the macros at the register mean and adds
+a clock step to the ECO that trims each macro and moves late port registers on the routed
+extraction; tried on r14's routed database, that step took the macros' worst write slack from
+-85.0 to -6.9 ps. r15's own route stage was stopped in its iteration 6 with 12,069 markers,
+where the placer had piled the east banks' read select logic west of the relief screen, so no
+layout since r11 is final. The sign-off's port audits, which had never ended in a working
+session, now take about four hours for both modes side by side: its sdc check passed on r14's
+routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
+layout.
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables) | r11 (916507a), r14 (2d9986e) |
-| hold at FF | 8 ps uncertainty | sign-off of the final layout: WNS -35.6 ps on 5,391 endpoints in func mode and -54.3 ps on 5,378 in shift mode; r14 after the tree stage's repair, shift paths included: WNS -36.5 ps, TNS -6.0 ns, on the message port and operand data registers (r13: -58.6 ps, -7.4 ns) | r11 (916507a), r14 (2d9986e) |
-| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF | r11 (916507a), r14 (2d9986e) |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables); r15 on global-route estimates: WNS -14.0 ps, TNS -79.9 ps; the ECO's clock step on r14's routed extraction took the macros' worst write slack from -85.0 to -6.9 ps (new nets estimated) | r11 (916507a), r14 (2d9986e), r15 (910625a) |
+| hold at FF | 8 ps uncertainty | sign-off of the final layout: WNS -35.6 ps on 5,391 endpoints in func mode and -54.3 ps on 5,378 in shift mode; r14 after the tree stage's repair, shift paths included: WNS -36.5 ps, TNS -6.0 ns, on the message port and operand data registers (r13: -58.6 ps, -7.4 ns); the ECO's hold step on r14's routed extraction, 3,486 buffers: -34.5 ps to -15.3 ps (new nets estimated) | r11 (916507a), r14 (2d9986e) |
+| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
-| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the full run's port audit has not finished (about five hours a mode) | r11 |
+| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 (also at five and seven threads) | bench `test=workload`, `scripts/bench_threads.sh` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
@@ -42,7 +50,7 @@ measured and by which run and commit.
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
-| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it | r11 (916507a), r13 (36b9536), r14 (2d9986e) |
+| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it; r15: 12,069 markers after the router's iteration 5 (r14: 197), in x = 80 to 120 um where the east banks' read select logic was piled, and the route stage stopped | r11 (916507a), r13 (36b9536), r14 (2d9986e), r15 (910625a) |
 | grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% on the final database | r11 (916507a) |
 | static IR drop | at most 2.5% per rail | 0.44% on VDD and 0.45% on VSS at 119 mW of workload power (sign-off, ideal supplies on the rails' M7 pins) | r11 (916507a) |
 | placed cells | about 50,000 in the requirements, an estimate; 130,000 to 140,000 in the plan corrected after run r1 (doc/plan.rst, Size estimate) | 135,733 on the final database (127,878 after placement), within the corrected plan; r14: 133,702 after placement, 144,461 after the tree and its hold buffers | r11 (916507a), r14 (2d9986e) |
@@ -117,39 +125,38 @@ are pinned in the stage scripts (four, fourteen for detailed routing), so a run 
 Every miss stands in `signoff/pending` with its figure and cause. The design is flat, so there is
 no cross-level timing to add.
 
-- Setup at SS. Run r14 reached -9.7 ps on global-route estimates, led by the r0 buffer's data
-  behind its new load enable. The instruction buffers' head and front gates still take the grant
-  in their enables and lie between -5.5 and +5.6 ps after the tree (DR-28). The macros' clock
-  pins, hung on the tree after it is built, scatter from 19.5 ps late to 54.0 ps early against
-  their 30 ps advance.
-- Hold and the ECO. Run r14's tree stage left -36.5 ps and -6.0 ns at FF after its 5% cap,
-  mostly on the message port's input registers and the operand data port registers behind their
-  gated staging registers (DR-32, DR-33); on the routed extraction the ECO's hold step repaired
-  -34.5 ps to +4.6 ps, and its legalization, which first failed on 15 new buffers in the packed
-  rows, now clears more fill and passed. Its setup step and route had not ended when the work
-  stopped, so r14 has no final layout.
-- Port skew. With the port registers on the ungated clock they lie within 50.3 ps of the mean at
-  SS on run r14's tree database (placement estimates), but 61.3 ps on its routed extraction, the
-  r0 buffer's data registers on a late leaf of the tree (58.8 ps allowed); the sign-off's verdict
-  needs a final layout and the port audits.
-- Routing, DRC and LVS. Run r14's router ended with no marker (runs/r14_relief.rst), where r11
-  and r13 stalled in the tiles west of the east column. The relief screen halved the markers of
-  those tiles in the first iterations, and fewer repair buffers went in at global route, since
-  setup was nearly met; the run does not tell the two apart. The supply-touching markers, on
-  the pads of the grid's M2-to-M5 via stacks, fell with the rest, so run r11's VDD-to-VSS LVS
-  short came from the markers its router left. The kit's deck and LVS have not run on r14,
-  since it has no GDS yet.
-- Setup after routing. Run r14's extraction after the router gives -85.0 ps and -9.3 ns TNS at
-  SS against -9.7 ps on global-route estimates, led by the macros' write data from the return
-  queues (DR-26), with thread 3's even macro clocked 126 ps before the launching register
-  where the tree stage had planned 21 ps; the ECO repairs on the extracted parasitics.
+- Setup at SS. Run r14 reached -9.7 ps on global-route estimates and r15 -14.0 ps, led by the r0
+  buffer's data behind its load enable. The instruction buffers' head and front gates still take
+  the grant in their enables (DR-28): r15's head gate clones lay at -63.7 ps after the tree, and
+  the front gate clones lead the ECO's setup repair on r14's routed layout.
+- Macro clocks (DR-26). On r14's routed extraction the macros sat 19 to 88 ps before the
+  register mean, and their write data missed by up to -85.0 ps while their reads kept 85 ps or
+  more. The tree stage now aims them at the mean (r15's estimate: 10.7 ps after to 8.1 ps
+  before), and the ECO's clock step trims each on the routed extraction: on r14 it took the
+  worst write slack to -6.9 ps with 17 buffers (new nets estimated).
+- Hold and the ECO. The tree stage's hold repair stops at its cap of 5% new cells (r14 -36.5 ps,
+  r15 -44.7 ps left at FF, on the message port, operand data and fetch word port registers,
+  DR-32 and DR-33), so the ECO's hold step on r14's routed layout needed 3,486 buffers. Its
+  legalization now takes all fill out and puts it back with the filler placer, and the step
+  changed only its own cells (runs/r15_macro_clock.rst). The next run raises the tree stage's cap.
+- Port skew. On r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
+  mean at SS (58.8 ps allowed); the ECO's clock step moves such registers to their leaf buffers'
+  input nets, which put the worst at 53.1 ps on r14 (moved nets estimated). No final layout has
+  been judged.
+- Routing, DRC and LVS. Run r14's router ended with no marker (runs/r14_relief.rst). Run r15,
+  the same plan with the fetch word free-running, was stopped in its router's iteration 6 with
+  12,069 markers: the placer had piled the east banks' read select logic, up to 1,006 read data
+  loads in a 10 x 40 um bin, west of the relief screen, where r14 had kept it inside the screen
+  beside the east column. The read select logic needs a place beside its macros that does not
+  depend on the placer's luck. The kit's deck and LVS have not run on any layout since r11.
 - Slew. The cause of run r11's 1,580 misses is fixed in the flow, not yet measured on a final
   layout.
-- Sign-off run time. The command's port audits take about five hours a mode on a layout of this
-  size and run one at a time, so clocks, sdc, constrained and exceptions have never had a verdict;
-  `make early` (the same checks on the placed database, run in CI) stands in. Filling with
-  decaps before routing cuts the final database from 450 to about 304 MB, which is not yet
-  measured in a sign-off run. A full `make signoff` has not been run from a clean checkout.
+- Sign-off run time. The command's port audits now take about four hours for both modes side by
+  side on a layout filled with decaps (sdc passed on r14's routed layout, 14,321 s on four
+  cores), where r11's layout took about five hours a mode one at a time. A full `make signoff`
+  has not been run from a clean checkout, and the build to a final layout plus the sign-off is
+  longer than one session, so the sign-off is meant to start first thing on a layout built
+  before.
 - The block's M7 supply straps end 1.07 um inside the die edge and the abstract obstructs M6 and
   M7 over the block, so a seven-layer top can feed them only from their ends. Sign-off's IR
   analysis of run r11, rerun with the supply at the strap ends only, gave 14.0% drop on VDD and
