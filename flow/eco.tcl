@@ -594,10 +594,33 @@ if {$step eq "hold"} {
 set eco_iterations 12
 # The router needs about 30 GB here on eight threads as on fourteen (run r12), so nothing
 # large may run beside it.
+# The router can stop in its pin access with DRT-1231 on a pin of a net that the ECO did not
+# touch (run r14's trial: an SE pin of an FPU queue register, seven minutes in). That net loses
+# its wires as well and the router starts again, up to route_restarts times.
+set route_restarts 10
 set_thread_count 14
-if {[catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
-                -droute_end_iter $eco_iterations -verbose 1} message]} {
-    utl::error FLW 86 "ECO detailed route stopped: $message"
+set restarts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
+                           -droute_end_iter $eco_iterations -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $restarts >= $route_restarts} {
+        utl::error FLW 86 "ECO detailed route stopped after $restarts restarts: $message"
+    }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 110 "ECO detailed route stopped on $pin, which names no instance"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        unwire [list $net]
+        utl::warn FLW 111 "no access point on $pin: [$net getName] loses its wires and the router starts again"
+    }
+    incr restarts
 }
 set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
