@@ -187,3 +187,20 @@ buffers, 401 resized cells and 12 hold buffers at SS:
     [INFO FLW-0080] setup before: WNS -64.3 TNS -5155.6 ps (extracted, new nets estimated), 429 electrical, 0 DRC markers from the route stage
     [INFO RSZ-0051] Resized 401 instances: 67 up, 0 up match, 0 down, 334 VT
     [INFO FLW-0081] 526 cells new, resized or moved; 1196 nets lose their wires
+
+The step's incremental route stopped in iteration 0, two minutes in, on a
+pin of a net that the ECO had not changed:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_datapath.u_fpu_queue.g_entry\[10\].data_q\[121\]$_DFF_P_/SE does not have access point
+
+The route now unwires such a net and starts again, up to ten times (commit
+656cad1). In the trial the restart passed that pin and stopped seven minutes
+into iteration 0 on two more scan-enable pins (``g_thread[1].u_ibuf.head[61]``
+and ``u_em_queue.g_entry[1].data_q[163]``); the trial was ended there with
+the session, so it has no routed ECO result. All three pins are SE pins of
+scan flops; why their access points went was not found. Candidates not yet
+checked: the slew repair's 78 buffers on scan-enable nets, and the filler
+placer's decaps next to routed wires in gaps where the route stage's fill had
+other cells.

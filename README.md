@@ -138,7 +138,7 @@ no cross-level timing to add.
   r15 -44.7 ps left at FF, on the message port, operand data and fetch word port registers,
   DR-32 and DR-33), so the ECO's hold step on r14's routed layout needed 3,486 buffers. Its
   legalization now takes all fill out and puts it back with the filler placer, and the step
-  changed only its own cells (runs/r15_macro_clock.rst). The next run raises the tree stage's cap.
+  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with those nets unwired, which passed the first pin and met two more, so no ECO has routed to its end since r11. The next run raises the tree stage's cap.
 - Port skew. On r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
   mean at SS (58.8 ps allowed); the ECO's clock step moves such registers to their leaf buffers'
   input nets, which put the worst at 53.1 ps on r14 (moved nets estimated). No final layout has
