@@ -38,8 +38,12 @@ if {$step eq "hold"} {
     report_checks -path_delay min -group_path_count 3 >> $flow_dir/reports/cts.hold_before_repair.txt
     set hold_margin 5.0
     # With 2% (2,643 buffers, run r10) the final layout still missed hold on 5,391 endpoints at
-    # FF in sign-off (run r11), so the cap is 5%.
-    set hold_buffer_percent 5
+    # FF in sign-off (run r11), so the cap was raised to 5%. With 5% the repair stopped at its cap
+    # in runs r14 (6,880 buffers, -36.5 ps left) and r15 (6,724 buffers, -44.7 ps and -5.7 ns
+    # left, the fetch word's port inputs worst), and the ECO's hold step on r14's routed layout
+    # then needed 3,486 buffers, 18 of which found no site with 8 um of fill cleared. The cap is
+    # 10%, so that the tree stage repairs hold in full and the ECO takes only a residue.
+    set hold_buffer_percent 10
     set cells_before [llength [$block getInsts]]
     # The scan enable is left free, so that the shift paths into SI get their hold buffers too;
     # they missed hold on 5,378 endpoints at FF in sign-off (run r11).
