@@ -596,8 +596,32 @@ set eco_iterations 12
 # large may run beside it.
 # The router can stop in its pin access with DRT-1231 on a pin of a net that the ECO did not
 # touch (run r14's trial: an SE pin of an FPU queue register, seven minutes in). That net loses
-# its wires as well and the router starts again, up to route_restarts times.
+# its wires as well and the router starts again, up to route_restarts times. In the same trial
+# the restart passed that pin and stopped on SE pins of two other registers, so the signal nets
+# of the stuck cell and of every cell within access_reach of it lose their wires too, since the
+# wires kept around a pin decide whether it has an access point; clock nets keep theirs.
 set route_restarts 10
+set access_reach 1.0
+proc access_neighbourhood_nets {inst reach} {
+    set block [ord::get_db_block]
+    set grow [expr {round($reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $grow}]
+    set y0 [expr {[$box yMin] - $grow}]
+    set x1 [expr {[$box xMax] + $grow}]
+    set y1 [expr {[$box yMax] + $grow}]
+    set nets {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
 set_thread_count 14
 set restarts 0
 while 1 {
@@ -617,8 +641,10 @@ while 1 {
             utl::error FLW 110 "ECO detailed route stopped on $pin, which names no instance"
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        unwire [list $net]
-        utl::warn FLW 111 "no access point on $pin: [$net getName] loses its wires and the router starts again"
+        set around [access_neighbourhood_nets $inst $access_reach]
+        unwire [concat [list $net] $around]
+        utl::warn FLW 111 [format "no access point on %s: %s and %d signal nets within %.1f um lose their wires and the router starts again" \
+            $pin [$net getName] [llength $around] $access_reach]
     }
     incr restarts
 }
