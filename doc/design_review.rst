@@ -467,9 +467,17 @@ against run r14's databases (``runs/r14_relief.rst``).
        14,308, and the router ended with no marker after iteration 12
        (r13: 11,745 after iteration 4). r14 also had almost no global-route
        repair buffers, where r13 had 2,019 in the crowded tile, so the run
-       does not show the screen alone to be the fix.
-     - router markers by tile at each iteration; routing, drc and lvs in
-       the sign-off
+       does not show the screen alone to be the fix. Run r15 held it more
+       strongly: with the fetch word's registers changed, the placer piled
+       the read select logic of both columns at x = 70 to 115 um (up to 936
+       loads in a 10 x 40 um bin) and the router stalled there (12,069
+       markers after iteration 5). Run r16 fenced each column's read select
+       beside its macros for the global placer; the logic then lay along the
+       east fence's inner edge and global routing overflowed there (2,981
+       after three extra iterations), so the finding stays open.
+     - router markers by tile at each iteration; loads of the read data nets
+       by bin and global-route overflow by tile (runs r15 and r16); routing,
+       drc and lvs in the sign-off
    * - DR-31
      - The band outside the screen fills more than the plan said: the
        placer's minimum feasible density rose to 0.570 and its

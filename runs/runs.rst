@@ -17,7 +17,11 @@ its hold figure is the ECO's starting point at FF on the same extraction.
 Run r15's setup figures are global route's, its hold figure, area and cells the
 tree stage's, and its DRC figure the router's after iteration 5, where the
 route stage was stopped; the trial of the ECO's new steps on r14's routed
-database is in r15's record.
+database is in r15's record. Run r16's setup figures are the tree stage's
+before its hold repair, its hold figure, area and cells the tree stage's after
+it, and its overflow figure a global route of its tree database with three
+extra iterations, run beside the route stage, which was stopped in global
+route.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -40,6 +44,8 @@ r14   port registers ungated,      detail route -85.0    -9,319    -34.5  0     
       relief screen
 r15   macros at register mean,     global route -14.0    -79.9     -44.7  0         12,069 19,271     141,173
       fetch word free-running
+r16   read select fences, tree     cts          -19.2    -462.1    +4.7   2,981     n/a    19,672     146,742
+      stage hold cap 10%
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -47,4 +53,4 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r7_first_pass`, :doc:`r8_congestion`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
-:doc:`r15_macro_clock`.
+:doc:`r15_macro_clock`, :doc:`r16_read_select_fences`.

@@ -26,8 +26,13 @@ register mean. Run r15 (runs/r15_macro_clock.rst) aims the macros at the registe
 a clock step to the ECO that trims each macro and moves late port registers on the routed
 extraction; tried on r14's routed database, that step took the macros' worst write slack from
 -85.0 to -6.9 ps. r15's own route stage was stopped in its iteration 6 with 12,069 markers,
-where the placer had piled the east banks' read select logic west of the relief screen, so no
-layout since r11 is final. The sign-off's port audits, which had never ended in a working
+where the placer had piled the read select logic of both macro columns in the band's middle.
+Run r16 (runs/r16_read_select_fences.rst) fenced each column's read select beside its macros for
+the global placer and raised the tree stage's hold cap to 10%: timing improved at every stage
+(-19.2 ps after the tree against r15's -63.7 ps, hold at FF +4.7 ps after the tree stage's
+repair), but the read select then lay along the east fence's inner edge, in the path of the
+east-edge nets, and global routing overflowed there (2,981 after three extra iterations, against
+1 for r15's placement), so r16 was stopped in global route and no layout since r11 is final. The sign-off's port audits, which had never ended in a working
 session, now take about four hours for both modes side by side: its sdc check passed on r14's
 routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
 layout.
@@ -138,7 +143,7 @@ no cross-level timing to add.
   r15 -44.7 ps left at FF, on the message port, operand data and fetch word port registers,
   DR-32 and DR-33), so the ECO's hold step on r14's routed layout needed 3,486 buffers. Its
   legalization now takes all fill out and puts it back with the filler placer, and the step
-  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with those nets unwired, which passed the first pin and met two more, so no ECO has routed to its end since r11. The next run raises the tree stage's cap.
+  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with the signal nets of the stuck cell and its neighbours within 1 um unwired, which on r14's layout passed all three stuck pins and routed iterations 0 and 1 (28,114 and 12,554 markers), but no ECO has routed to its end since r11 (runs/r16_read_select_fences.rst). The tree stage's cap is now 10%: in r16 its repair ended at +4.7 ps at FF with 10,907 buffers.
 - Port skew. On r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
   mean at SS (58.8 ps allowed); the ECO's clock step moves such registers to their leaf buffers'
   input nets, which put the worst at 53.1 ps on r14 (moved nets estimated). No final layout has
@@ -147,8 +152,13 @@ no cross-level timing to add.
   the same plan with the fetch word free-running, was stopped in its router's iteration 6 with
   12,069 markers: the placer had piled the east banks' read select logic, up to 1,006 read data
   loads in a 10 x 40 um bin, west of the relief screen, where r14 had kept it inside the screen
-  beside the east column. The read select logic needs a place beside its macros that does not
-  depend on the placer's luck. The kit's deck and LVS have not run on any layout since r11.
+  beside the east column. Run r16's fences (a wirelength pass, fences for each column's read
+  select, a timing-driven pass) kept that logic beside its columns, but it lay along the east
+  fence's inner edge and global routing overflowed there (1,911 on the placement alone, against 1
+  for r15's). A fence for the west column alone, whose second pass the placer rejected as long
+  as the whole relief screen counts against the fence (GPL-0301), is the next form to judge at
+  global route; the placement code in main is still r16's. The kit's deck and LVS have not run
+  on any layout since r11.
 - Slew. The cause of run r11's 1,580 misses is fixed in the flow, not yet measured on a final
   layout.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
