@@ -55,8 +55,12 @@ set hold_room_width 5.0
 set hold_room_density 50
 # Routing relief screens: x0 y0 x1 y1 (um) and the share of sites left to the global placer (%).
 # One screen over the tiles where runs r11 and r13 left their markers, from the band's middle
-# to the east column's hold room (run r14).
-set relief_screens {{112.0 40.0 172.0 220.0 60}}
+# to the east column's hold room (run r14). A second one over the tiles where run r15's
+# placement piled the read select logic of both columns (up to 936 read data loads in a
+# 10 x 40 um bin) and its router stalled: in a trial on r15's netlist the largest bin fell to
+# 684 (r14, which routed clean: 622), the global placement's WNS rose from -190.6 to -64.1 ps,
+# and a global route of that placement ended without overflow (run r16's record).
+set relief_screens {{112.0 40.0 172.0 220.0 60} {70.0 40.0 115.0 160.0 60}}
 
 # North-east keep-out
 set keepout_size 12.0
