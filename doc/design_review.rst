@@ -474,7 +474,10 @@ against run r14's databases (``runs/r14_relief.rst``).
        markers after iteration 5). Run r16 fenced each column's read select
        beside its macros for the global placer; the logic then lay along the
        east fence's inner edge and global routing overflowed there (2,981
-       after three extra iterations), so the finding stays open.
+       after three extra iterations). A second screen over r15's pile
+       (commit ad96a14) spread it to a largest bin of 684 loads with no
+       global-route overflow on the placement; its detailed route has not
+       been judged, so the finding stays open.
      - router markers by tile at each iteration; loads of the read data nets
        by bin and global-route overflow by tile (runs r15 and r16); routing,
        drc and lvs in the sign-off

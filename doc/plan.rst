@@ -566,29 +566,17 @@ r14 the global placer put the east column's loads beside that column, inside
 the screen; in run r15, whose netlist differed only in the fetch word's
 registers, it piled the west column's loads of threads 1 and 2 and part of the
 east column's at x = 70 to 115 um (up to 936 loads in one 10 x 40 um bin,
-against 237 in r14), and the router stalled there with 12,069 markers after
-iteration 5. A second screen over the pile only moved it west, and neither
-padding those cells nor routability-driven placement moved them (trials on
-r15's netlist). Global placement therefore runs twice. The first pass places
-for wirelength alone and gives the band its natural packing. Then each column
-gets a 40 um fence beside its hold room (x = 40.3 to 80.3 um and 133.7 to
-173.7 um over the column's height), whose members are the loads of its
-macros' read data nets, through one buffer, and every other cell that the
-first pass put inside it, so the fence keeps the density that the placer
-chose. The second, timing-driven pass keeps members inside and the rest out,
-and the fences are removed after it, so repair, the tree and the detailed
-placer see no region. The placer counts every soft blockage's area against
-each fence's free area (6,153 um2, wherever the fence lies) and then rejects
-the fences (GPL-0301), so during the second pass the hold rooms are lifted and
-the screen keeps only its part outside the fences; both are restored after it.
-On r15's netlist the second pass ended at WNS -17.5 ps against -171.7 ps for
-one timing-driven pass, with the read data loads inside the fences, densest
-along their inner edges (up to 859 loads in a 10 x 40 um bin). Global routing
-then overflowed along the east fence's inner edge, x = 120 to 140 um, where
-the 1,762 east-edge nets cross toward the band (1,911 overflow on the
-placement alone, against 1 for a single pass; run r16), so the east fence in
-this form does not stand. The west column's pile, which the fence moved to
-x = 60 to 80 um, left no overflow there.
+against 622 at most in r14), and the router stalled there with 12,069
+markers after iteration 5. A second screen, at the same 60%, now covers
+x = 70 to 115 um, y = 40 to 160 um. On r15's netlist it spread the pile (the
+largest bin 684 loads, from x = 60 to 100 um), raised the placement's WNS
+from -190.6 to -64.1 ps, and a global route of that placement ended without
+overflow (run r16's record). Padding those cells and routability-driven
+placement did not move them. Fences that held each column's loads beside its
+macros for the global placer (run r16) improved timing most (-17.5 ps at
+placement, -19.2 ps after the tree) but packed the loads along the fences'
+inner edges, and global routing overflowed there on M2, M4 and M6 (1,911 on
+the placement alone, 2,981 after the tree), so they were dropped.
 
 The north-east corner holds a 12 x 12 um keep-out for the GPU's thermal
 sensor and process-monitor oscillator. It has a placement blockage and

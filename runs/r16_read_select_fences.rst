@@ -11,7 +11,9 @@ scratch folder with the committed script and the same inputs, and that
 database was taken into the build with the stage's stamp; every later stage
 ran under make. The run was stopped in global route, after its tenth extra
 congestion iteration, once a global route of its own clock tree database had
-shown where the overflow lay. r16 has no routed database.
+shown where the overflow lay; a second start of that global route was
+stopped in its fourth extra iteration when run r17 took the build. r16 has
+no routed database.
 
 Why fences
 ----------
@@ -104,10 +106,34 @@ pile moved from the band's middle to the east fence's edge, in the path of
 the 1,762 east-edge nets. The run was stopped there, since a detailed route
 would start from that overflow.
 
-A variant with a fence for the west column only was tried in a scratch folder
-and stopped in its second pass with ``GPL-0301`` (107.3%): without the east
-fence, the whole relief screen counts against the west fence. Its next form
-is listed with the open items of the README.
+Placement variants judged at global route
+-----------------------------------------
+
+Each variant below is a global placement on r15's scan database in a scratch
+folder, followed by a global route of that placement alone (no tree, no
+repair) with three extra congestion iterations. WNS is the placement
+stage's own figure at SS; the largest bin is the most read data loads in one
+10 x 40 um bin.
+
+.. code-block:: text
+
+    variant                                   WNS (ps)   largest bin   overflow
+    one timing-driven pass (r15's)             -190.6     925 (x 80)          1
+    second relief screen at x 70 to 115         -64.1     684 (x 70)          0
+    fences for both columns (r16)               -17.5     859 (x 140)     1,911
+    west fence only, no padding in pass 2       +16.2   1,463 (x 60)      2,455
+    west fence filled to 55%, screen fenced    -164.8   1,563 (x 60)      2,968
+
+The west-only fence with padding, as in r16, stopped in its second pass
+with ``GPL-0301`` (107.3%): without the east fence, the whole relief screen
+counts against the west fence. In every fenced variant the loads packed
+along the fence's inner edge, and global routing overflowed there, on the
+horizontal layers (M2, M4, M6), where the read select's outputs leave toward
+the band and the east-edge nets cross. The single pass and the second screen
+routed globally without overflow (the second screen's route took 20 minutes,
+the others six to eight); the single pass's detailed route stalled in r15.
+The second screen, with its largest bin near r14's (622), is the form that
+main carries next (commit ad96a14, run r17); the fences are gone from main.
 
 The ECO's route restart on run r14's layout
 -------------------------------------------
@@ -118,9 +144,23 @@ trial), with the restart of commit 684ef62: after ``DRT-1231`` the signal
 nets of the stuck cell and of every cell within 1 um lose their wires, not
 the stuck pin's net alone. The router stopped once on the FPU queue
 register's SE pin (54 nets unwired), once on the two SE pins that had stopped
-the earlier trial (77 and 62 nets), and then passed iteration 0 with 28,114
-markers and iteration 1 with 12,554. The three nets named in those
-errors (``net59766``, ``net59829``, ``net59908``) are new scan-enable nets
-of the setup step's slew repair, so these pins belong to nets that the ECO
-changed after all. The trial had not ended when the work stopped; it is a
-trial on r14's layout with the flow scripts of main, not a run of main.
+the earlier trial (77 and 62 nets), and then passed iteration 0 with 28,992
+markers, iteration 1 with 14,375 and iteration 2 with 13,894. The three
+nets named in those errors (``net59766``, ``net59829``, ``net59908``) are new
+scan-enable nets of the setup step's slew repair, so these pins belong to
+nets that the ECO changed after all.
+
+The route then stopped converging: iterations 3 to 5 took the count to
+12,555 (12,601, 12,563, 12,555), and iterations 6 to 12 ended in under a second each with the same
+12,554 markers, spread over the whole die (shorts 5,734, end-of-line
+keep-out 3,351; M3 4,095, M2 3,736), many between a new net and an old one.
+The step ended after 5,843 s with setup WNS -69.5 ps, TNS -722.4 ps on the
+new extraction, 66 electrical misses (slew on clock gate SE pins) and those
+12,554 markers. Run r12's incremental passes had levelled off the same way
+near 10,000. An incremental detailed route over about 1,200 changed nets and
+their neighbourhoods does not converge on this design; the route stage, which
+routes every net from its guides, ended clean in r14. So the ECO has to stay
+small enough for the incremental route (the tree stage's hold repair, now
+complete, takes most of its former work), or route every net again at the
+cost of a route stage. This is a trial on r14's layout with the flow scripts
+of main, not a run of main.

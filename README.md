@@ -32,7 +32,10 @@ the global placer and raised the tree stage's hold cap to 10%: timing improved a
 (-19.2 ps after the tree against r15's -63.7 ps, hold at FF +4.7 ps after the tree stage's
 repair), but the read select then lay along the east fence's inner edge, in the path of the
 east-edge nets, and global routing overflowed there (2,981 after three extra iterations, against
-1 for r15's placement), so r16 was stopped in global route and no layout since r11 is final. The sign-off's port audits, which had never ended in a working
+1 for r15's placement), so r16 was stopped in global route. Main now carries a second relief
+screen over r15's pile instead (commit ad96a14, run r17), which on r15's netlist spread the pile
+to a largest bin of 684 loads (r14: 622) with no global-route overflow; no layout since r11 is
+final. The sign-off's port audits, which had never ended in a working
 session, now take about four hours for both modes side by side: its sdc check passed on r14's
 routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
 layout.
@@ -143,7 +146,7 @@ no cross-level timing to add.
   r15 -44.7 ps left at FF, on the message port, operand data and fetch word port registers,
   DR-32 and DR-33), so the ECO's hold step on r14's routed layout needed 3,486 buffers. Its
   legalization now takes all fill out and puts it back with the filler placer, and the step
-  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with the signal nets of the stuck cell and its neighbours within 1 um unwired, which on r14's layout passed all three stuck pins and routed iterations 0 and 1 (28,114 and 12,554 markers), but no ECO has routed to its end since r11 (runs/r16_read_select_fences.rst). The tree stage's cap is now 10%: in r16 its repair ended at +4.7 ps at FF with 10,907 buffers.
+  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with the signal nets of the stuck cell and its neighbours within 1 um unwired, which on r14's layout passed all three stuck pins, but the incremental route then levelled off at 12,554 markers from iteration 6 (28,992 after iteration 0), as r12's had near 10,000, with setup at -69.5 ps on the new extraction, so no ECO has routed to its end since r11 and the ECO must stay small or route every net again (runs/r16_read_select_fences.rst). The tree stage's cap is now 10%: in r16 its repair ended at +4.7 ps at FF with 10,907 buffers.
 - Port skew. On r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
   mean at SS (58.8 ps allowed); the ECO's clock step moves such registers to their leaf buffers'
   input nets, which put the worst at 53.1 ps on r14 (moved nets estimated). No final layout has
@@ -153,12 +156,11 @@ no cross-level timing to add.
   12,069 markers: the placer had piled the east banks' read select logic, up to 1,006 read data
   loads in a 10 x 40 um bin, west of the relief screen, where r14 had kept it inside the screen
   beside the east column. Run r16's fences (a wirelength pass, fences for each column's read
-  select, a timing-driven pass) kept that logic beside its columns, but it lay along the east
-  fence's inner edge and global routing overflowed there (1,911 on the placement alone, against 1
-  for r15's). A fence for the west column alone, whose second pass the placer rejected as long
-  as the whole relief screen counts against the fence (GPL-0301), is the next form to judge at
-  global route; the placement code in main is still r16's. The kit's deck and LVS have not run
-  on any layout since r11.
+  select, a timing-driven pass) kept that logic beside its columns, but it lay along the fences'
+  inner edges and global routing overflowed there (1,911 on the placement alone, against 1 for
+  r15's). A second relief screen over r15's pile (commit ad96a14) gave no overflow on the
+  placement and a largest bin of 684 loads; run r17 builds it, and its detailed route is the
+  judge. The kit's deck and LVS have not run on any layout since r11.
 - Slew. The cause of run r11's 1,580 misses is fixed in the flow, not yet measured on a final
   layout.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
