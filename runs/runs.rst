@@ -21,7 +21,9 @@ database is in r15's record. Run r16's setup figures are the tree stage's
 before its hold repair, its hold figure, area and cells the tree stage's after
 it, and its overflow figure a global route of its tree database with three
 extra iterations, run beside the route stage, which was stopped in global
-route.
+route. Run r17's setup figures are the tree stage's before its hold
+repair, which was still running when the work stopped; its overflow figure
+is a global route of its placement alone.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -46,6 +48,8 @@ r15   macros at register mean,     global route -14.0    -79.9     -44.7  0     
       fetch word free-running
 r16   read select fences, tree     cts          -19.2    -462.1    +4.7   2,981     n/a    19,672     146,742
       stage hold cap 10%
+r17   second relief screen over    cts tree     -20.2    -2,147.0  n/a    0         n/a    18,744     134,076
+      r15's pile
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -53,4 +57,4 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r7_first_pass`, :doc:`r8_congestion`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
-:doc:`r15_macro_clock`, :doc:`r16_read_select_fences`.
+:doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`.

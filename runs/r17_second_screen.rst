@@ -1,0 +1,56 @@
+r17: a second relief screen over run r15's pile of read select logic
+====================================================================
+
+Run r17 is built from commit ad96a14 by ``make route`` in the build cache of
+run r16 (same RTL and netlist, so synthesis was kept and the flow reran from
+the floorplan, whose settings changed). Against run r15 it changes two
+things: a second relief screen over x = 70 to 115 um, y = 40 to 160 um at
+60%, where r15's placement had piled the read select logic of both macro
+columns and its router stalled, and the tree stage's hold repair cap of 10%
+(commit 5e9afd0). Global placement is one timing-driven pass again, as in
+r15; run r16's fences are gone (runs/r16_read_select_fences.rst).
+
+The work stopped while the tree stage's hold repair was still running, so
+r17 has no clock tree database, global route or routed layout. The stages
+up to the tree's setup repair are in the build cache with their stamps.
+
+Placement
+---------
+
+The global placement repeated the scratch trial of run r16's record in cell
+count and slack (129,424 cells, WNS -64.1 ps, TNS -22,492.1 ps).
+Read data loads by 10 x 40 um bin (west column / east column) at x = 60 to
+100 um, against r15:
+
+.. code-block:: text
+
+    x (um)            60        70        80        90
+    r15 y 80-120    219/0     506/0    925/81    431/408
+    r17 y 80-120    495/0     684/0    502/70    247/182
+
+A global route of this placement alone, with three extra congestion
+iterations, ended without overflow (20 minutes; r15's placement: 1).
+
+.. code-block:: text
+
+    global_place   cells 129424  SLVT     0  std area   17745.2  utilization  57.8%  WNS    -64.1 ps  TNS   -22492.1 ps
+    repair_place   cells 129968  SLVT    68  std area   17956.8  utilization  58.1%  WNS     10.2 ps  TNS        0.0 ps
+    stitched       cells 130395  SLVT    81  std area   17993.9  utilization  58.2%  WNS     11.1 ps  TNS        0.0 ps
+    cts_tree       cells 134076  SLVT   508  std area   18743.6  utilization  59.3%  WNS    -20.2 ps  TNS    -2147.0 ps
+
+After the tree and its setup repair, WNS is -20.2 ps (r15: -63.7 ps,
+r16: -19.2 ps), with more negative slack left than in r16 (-2.1 ns against
+-0.5 ns).
+
+Hold repair at the tree stage
+-----------------------------
+
+The hold step found 6,421 endpoints missing hold at FF (r16: 6,667) and
+repaired them far more slowly than r16's: r16's whole stage took 1,491 s for
+10,907 buffers, where r17's had reached about 3,100 iterations, 4,207
+buffers and -5.6 ns TNS after 48 minutes, with the fetch word's port input
+``u_fetch.word[126]`` stuck at -37.7 ps from the start. The step does not
+check setup (``-allow_setup_violations``), so the larger setup TNS that the
+tree stage left does not explain it, and the cause was not found in this
+run. The stage was stopped when the work ended, and it reruns from the tree
+database in the next build.

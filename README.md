@@ -33,9 +33,10 @@ the global placer and raised the tree stage's hold cap to 10%: timing improved a
 repair), but the read select then lay along the east fence's inner edge, in the path of the
 east-edge nets, and global routing overflowed there (2,981 after three extra iterations, against
 1 for r15's placement), so r16 was stopped in global route. Main now carries a second relief
-screen over r15's pile instead (commit ad96a14, run r17), which on r15's netlist spread the pile
-to a largest bin of 684 loads (r14: 622) with no global-route overflow; no layout since r11 is
-final. The sign-off's port audits, which had never ended in a working
+screen over r15's pile instead (commit ad96a14, run r17, runs/r17_second_screen.rst), which on
+r15's netlist spread the pile to a largest bin of 684 loads (r14: 622) with no global-route
+overflow on the placement and reached -20.2 ps after the tree; its tree stage's hold repair ran
+far slower than r16's and had not ended when the work stopped, so no layout since r11 is final. The sign-off's port audits, which had never ended in a working
 session, now take about four hours for both modes side by side: its sdc check passed on r14's
 routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
 layout.
