@@ -24,6 +24,12 @@ if {$step eq "hold"} {
     set_dont_use $repair_vt_cells
     set_layer_parasitics
     estimate_parasitics -placement
+    # The SDC's port budgets count from the register whose clock arrival lies nearest the mean,
+    # chosen when the SDC is read (at_mean_arrival). Read before any wire parasitics, it chose a
+    # register 6 ps off the mean at FF on run r17's tree database (hold WNS -56.3 against -50.5 ps,
+    # TNS -29.3 against -24.1 ns once read again after the estimate), so the SDC is read again
+    # once the wires are estimated, as the sign-off reads it after its extraction.
+    read_constraints $sdc_file
     set block [ord::get_db_block]
 
     # Hold repair
@@ -213,6 +219,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
+# Read again with the wires estimated, so that the port budgets' reference register is chosen
+# as the sign-off chooses it (see the hold step above).
+read_constraints $sdc_file
 
 # Nets of the ungated register tree, each with its driver's arrival
 set tree {}

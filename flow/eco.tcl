@@ -79,6 +79,9 @@ proc write_figures {lines} {
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -placement
 read_spef $flow_dir/route.spef
+# The port budgets' reference register is chosen when the SDC is read, so it is read again on
+# the extraction, as the sign-off reads it (flow/cts.tcl, hold step).
+read_constraints $sdc_file
 set side [expr {$step eq "hold" ? "min" : "max"}]
 # Parasitics again after an edit: new nets are estimated from their placement, the rest extracted.
 proc annotate {} {

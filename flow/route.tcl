@@ -30,6 +30,9 @@ if {$step eq "global"} {
     set congestion_report $flow_dir/reports/route.congestion.rpt
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
     estimate_parasitics -global_routing
+    # The port budgets' reference register is chosen when the SDC is read, so it is read again
+    # with the global-route wires (flow/cts.tcl, hold step).
+    read_constraints $sdc_file
 
     # Repair on global-route parasitics
     # Each repair moves cells, so the moved nets are routed again before the next estimate.
