@@ -10,9 +10,10 @@ columns and its router stalled, and the tree stage's hold repair cap of 10%
 (commit 5e9afd0). Global placement is one timing-driven pass again, as in
 r15; run r16's fences are gone (runs/r16_read_select_fences.rst).
 
-The work stopped while the tree stage's hold repair was still running, so
-r17 has no clock tree database, global route or routed layout. The stages
-up to the tree's setup repair are in the build cache with their stamps.
+The tree stage's hold repair was stopped after 80 minutes, when the reading
+below changed the tree stage's script, so r17 has no clock tree database,
+global route or routed layout. The stages up to stitching are in the build
+cache with their stamps; the tree stages rerun with the changed script.
 
 Placement
 ---------
@@ -45,12 +46,32 @@ r16: -19.2 ps), with more negative slack left than in r16 (-2.1 ns against
 Hold repair at the tree stage
 -----------------------------
 
-The hold step found 6,421 endpoints missing hold at FF (r16: 6,667) and
-repaired them far more slowly than r16's: r16's whole stage took 1,491 s for
-10,907 buffers, where r17's had reached about 3,100 iterations, 4,207
-buffers and -5.6 ns TNS after 48 minutes, with the fetch word's port input
-``u_fetch.word[126]`` stuck at -37.7 ps from the start. The step does not
+The hold step found 6,421 endpoints missing hold at FF (r16: 6,667), TNS
+-29.3 ns (r16: -42.0 ns), and repaired them far more slowly than r16's:
+r16's whole stage took 1,491 s for 10,907 buffers and ended with no negative
+slack, where r17's reached -5.6 ns TNS after about 3,100 iterations and
+4,207 buffers (48 minutes) and then stayed there: after 5,450 iterations and
+6,568 buffers it stood at -5.47 ns, with the fetch word's port input
+``u_fetch.word[126]`` at -37.7 ps from its 400th iteration on. The step does not
 check setup (``-allow_setup_violations``), so the larger setup TNS that the
 tree stage left does not explain it, and the cause was not found in this
 run. The stage was stopped when the work ended, and it reruns from the tree
 database in the next build.
+
+The port budgets' reference register
+------------------------------------
+
+That endpoint's path at FF on r17's tree database, read in a session of its
+own: the fetch word's port input arrives through its port buffer at
+245.1 ps, against a register clocked at 288.1 ps, so it misses hold by
+56.3 ps before repair. The SDC sets the port delays from the register whose
+clock arrives nearest the mean (``at_mean_arrival``), chosen when the SDC is
+read. Every post-tree stage of the flow read the SDC before estimating any
+wire, so the reference was chosen on ideal wires. Read again after the
+estimate, the reference moved from an EM stage register to an instruction
+buffer register, and hold at FF went from WNS -56.3 ps, TNS -29.3 ns to WNS
+-50.5 ps, TNS -24.1 ns. The sign-off extracts first and reads the SDC after,
+so the flow's port budgets differed from the sign-off's by about 6 ps here.
+Commit b159502 reads the SDC again once the wires are estimated (tree and
+route stages) or extracted (ECO). It does not explain the slow repair, and
+the effect on the hold buffer count is for the next run to show.

@@ -22,8 +22,8 @@ before its hold repair, its hold figure, area and cells the tree stage's after
 it, and its overflow figure a global route of its tree database with three
 extra iterations, run beside the route stage, which was stopped in global
 route. Run r17's setup figures are the tree stage's before its hold
-repair, which was still running when the work stopped; its overflow figure
-is a global route of its placement alone.
+repair, which was stopped after 80 minutes; its overflow figure is a global
+route of its placement alone.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells

@@ -36,7 +36,10 @@ east-edge nets, and global routing overflowed there (2,981 after three extra ite
 screen over r15's pile instead (commit ad96a14, run r17, runs/r17_second_screen.rst), which on
 r15's netlist spread the pile to a largest bin of 684 loads (r14: 622) with no global-route
 overflow on the placement and reached -20.2 ps after the tree; its tree stage's hold repair ran
-far slower than r16's and had not ended when the work stopped, so no layout since r11 is final. The sign-off's port audits, which had never ended in a working
+far slower than r16's and levelled off at -5.5 ns TNS, and was stopped when the flow's post-tree
+stages were changed to read the SDC again after estimating their wires, since the port budgets'
+reference register had been chosen on ideal wires (6 ps off at FF). No layout since r11 is
+final. The sign-off's port audits, which had never ended in a working
 session, now take about four hours for both modes side by side: its sdc check passed on r14's
 routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
 layout.
