@@ -73,5 +73,12 @@ buffer register, and hold at FF went from WNS -56.3 ps, TNS -29.3 ns to WNS
 -50.5 ps, TNS -24.1 ns. The sign-off extracts first and reads the SDC after,
 so the flow's port budgets differed from the sign-off's by about 6 ps here.
 Commit b159502 reads the SDC again once the wires are estimated (tree and
-route stages) or extracted (ECO). It does not explain the slow repair, and
-the effect on the hold buffer count is for the next run to show.
+route stages) or extracted (ECO). With it, the tree stage reran from the
+stitched database (run r18, in the build cache): setup after the tree at
+WNS -20.3 ps, TNS -1,327.6 ps (r17: -2,147.0 ps), and a hold step that started
+from 6,282 endpoints at WNS -50.5 ps, TNS -24.1 ns and reached -31.9 ps,
+-10.7 ns after 1,010 iterations and 1,607 buffers in about three minutes,
+where r17's took about 20 minutes to its 1,200th iteration and never moved
+the fetch word input past -37.7 ps. Why the reference choice changed the
+repair's speed was not read. The session ended with that step running, so
+its end is for the next build.
