@@ -32,6 +32,14 @@ Read data loads by 10 x 40 um bin (west column / east column) at x = 60 to
 A global route of this placement alone, with three extra congestion
 iterations, ended without overflow (20 minutes; r15's placement: 1).
 
+.. figure:: r17_placed.png
+   :width: 300
+
+   Run r17's global placement, drawn by the flow's stage report with the
+   placement density heat map: both relief screens show as the lower-density
+   areas west of the east column (x = 112 to 172 um) and in the band's middle
+   (x = 70 to 115 um, y = 40 to 160 um).
+
 .. code-block:: text
 
     global_place   cells 129424  SLVT     0  std area   17745.2  utilization  57.8%  WNS    -64.1 ps  TNS   -22492.1 ps
