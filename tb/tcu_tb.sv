@@ -487,8 +487,10 @@ module tcu_tb;
   } latency_case_t;
 
   // Fillers from first_filler up to the measured instruction r take all credit of pipe p but one short of
-  // the need of r; then one pulse makes r ready.
-  task automatic measure_latency(prog_builder b, int first_filler, inst_rec r, int need, output int latency);
+  // the need of r; then one pulse makes r ready. A held result of the thread (lone) can be let go four
+  // cycles before that pulse, with the pulse in a cycle equal to phase modulo 4.
+  task automatic measure_latency(prog_builder b, int first_filler, inst_rec r, int need, output int latency,
+                                 input inst_rec lone = null, input int phase = 0);
     int p = r.inst.pipe;
     int x, ready, last_beat, unissued, available, to_release;
     for (int k = 0; k < first_filler; k++)
@@ -509,10 +511,19 @@ module tcu_tb;
     cycles(24);
     if (r.seen)
       env.fail($sformatf("%s issued without credit for all its beats", r.name()));
+    if (lone != null) begin
+      while ((env.cyc + 5) % 4 != phase)
+        @(posedge bench_clk);
+      env.release_rec(lone);
+      cycles(4);
+    end
     x = env.cyc + 1;
     env.release_credits(p, 1);
     wait_seen(r, 100);
     ready = x + CREDIT_TO_ISSUE;
+    if (lone != null && lone.ret_cycle != x - 4)
+      env.fail($sformatf("%s returned in cycle %0d, not four cycles before the credit pulse in %0d", lone.name(),
+                         lone.ret_cycle, x));
     if (r.issue != ready)
       env.fail($sformatf("%s ready in cycle %0d but issued in cycle %0d", r.name(), ready, r.issue));
     last_beat = (p == PIPE_SEND) ? r.issue + READ_TO_PORT + r.inst.msg_len :
@@ -605,11 +616,15 @@ module tcu_tb;
 
     // On every thread: three sources just below the destinations of four EM results held in flight in
     // entries 0 to 3. The scoreboard must see that the spans only touch.
+    // A held FPU result to an even register returns alone while the thread waits for credit. Nothing else
+    // uses that memory then, so the write must not wait and cannot hold the thread in its ready cycle. The
+    // credit pulse falls in each phase of four cycles over the threads, because the block may rotate the
+    // priority of its write sources from cycle to cycle.
     for (int t = 0; t < NUM_THREADS; t++) begin
       int beside[4] = '{11, 14, 15, 19};
       int defined_regs[7] = '{2, 3, 4, 5, 10, 13, 18};
       int latency, first;
-      inst_rec r;
+      inst_rec r, lone;
       env.latency_min[PIPE_EM] = 400;
       env.latency_max[PIPE_EM] = 400;
       b = new(t, "beside results in flight");
@@ -617,12 +632,15 @@ module tcu_tb;
         void'(b.alu_compact(PIPE_EM, 20 + k, 1, 3, 2, beside[k], 0));
       for (int k = 0; k < 7; k++)
         void'(b.alu_full(PIPE_FPU, 30 + k, 1, 3, 2, dst_region(defined_regs[k], 0, 1), region(0, 0, 0, 3, 0)));
+      lone = b.alu_compact(PIPE_FPU, 40, 1, 3, 2, 58, 2);
+      lone.hold = 1;
       first = b.p.recs.size();
       add_fillers(b, PIPE_FPU, OP_CREDITS - 1);
       r = b.alu_compact(PIPE_FPU, 13, 3, 3, 2, 60, 10, 13, 18);
+      void'(b.send(58, 1, 0, 0, 0));
       void'(b.send(60, 1, 0, 0, 0, 0, 1));
       env.dispatch(b.finish());
-      measure_latency(b, first, r, 2, latency);
+      measure_latency(b, first, r, 2, latency, lone, t % 4);
       if (latency != 5)
         env.fail($sformatf("%s took %0d cycles from ready to its last beat, 5 expected", r.name(), latency));
       if (latency > worst)

@@ -178,6 +178,14 @@ no cross-level timing to add.
   analysis of run r11, rerun with the supply at the strap ends only, gave 14.0% drop on VDD and
   14.2% on VSS against 2.5% (doc/integration.rst). The sign-off figure of 0.44% assumes supplies
   along the whole of every strap.
+- Mutants. Control mutant 102 survives: it lets the dispatch payload's r0 write go ahead beside a
+  read of the same thread's even macro, which the block never presents, since a slot is dispatched
+  only once its last operand read is done and the new thread issues nothing before its r0 write.
+  A bench-side monitor run once over the twelve runs saw no r0 write beside a read of its thread,
+  and the sign-off's prover did not decide it, so it stays a survivor. Bench weaknesses: the
+  four-state reset run drives the inputs to 0 during reset, fetch_ready never falls in the bench,
+  so no fetch payload is held, and write-back delays under four cycles are not observable by the
+  specification's rules, so the bench checks only the four-cycle write stall.
 - `scripts/check_floorplan.tcl` cannot read detailed-routed wires (its keep-out routing item
   fails as not judged on the final database); `make check-gds-keepout` judges the same corner on
   the GDS.
