@@ -387,6 +387,44 @@ if {$step eq "clock"} {
     repair_hold 0.0 0.5
 }
 
+# Cells that only changed threshold voltage
+# The kit's L and SL variants of a cell differ only in their implant layers, so a cell swapped
+# between them in place keeps its pins, and its nets keep their wires. In run r14's trial 316 of
+# the setup step's 526 changed cells were such swaps, and their nets lost their wires with the
+# rest.
+proc master_geometry {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
+                lappend shapes [list [$mterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        if {[$box isVia]} {
+            set layer [[$box getTechVia] getName]
+        } elseif {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+            set layer [[$box getTechLayer] getName]
+        } else {
+            continue
+        }
+        lappend shapes [list OBS $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+proc swapped_in_place {inst} {
+    global previous
+    set name [$inst getName]
+    if {![dict exists $previous $name]} { return 0 }
+    lassign [dict get $previous $name] was_master was_location
+    set master [$inst getMaster]
+    if {$was_master eq [$master getName] || $was_location ne [$inst getLocation]} { return 0 }
+    set old [[ord::get_db] findMaster $was_master]
+    return [expr {$old ne "NULL" && [master_geometry $old] eq [master_geometry $master]}]
+}
+
 # Room for new and resized cells
 # The rows are filled since the route stage. All fill comes out before legalization and goes back
 # after it, as the route stage placed it: the filler placer fills each gap greedily from the
@@ -402,6 +440,7 @@ set grown_at {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[swapped_in_place $inst]} continue
     lappend grown $inst
     dict set grown_at $name [$inst getLocation]
 }
@@ -411,7 +450,7 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $previous $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $previous $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $previous $name] 0] ne [[$inst getMaster] getName] && ![swapped_in_place $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
 }
@@ -518,7 +557,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Nets on new, resized or moved cells lose their wires.
+# Nets on new, resized or moved cells lose their wires, those of cells swapped in place aside.
 proc unwire {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -528,6 +567,7 @@ proc unwire {nets} {
 # Each changed cell is listed in reports/STEP.changed.txt: name, master and location before and
 # after, in microns.
 set changed 0
+set swapped 0
 set nets {}
 set changes [open $flow_dir/reports/$output.changed.txt w]
 puts $changes "# cell  master_before  x_before y_before  master_after  x_after y_after"
@@ -541,6 +581,10 @@ foreach inst [$block getInsts] {
     set now_xy [lmap v [lindex $now 1] { format %.3f [expr {$v / double($dbu)}] }]
     puts $changes [join [list [sta_name $name] [lindex $was 0] {*}$was_xy [lindex $now 0] {*}$now_xy] "  "]
     incr changed
+    if {[swapped_in_place $inst]} {
+        incr swapped
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
@@ -548,7 +592,7 @@ foreach inst [$block getInsts] {
 }
 close $changes
 unwire [dict values $nets]
-utl::info FLW 81 "$changed cells new, resized or moved; [dict size $nets] nets lose their wires"
+utl::info FLW 81 "$changed cells new, resized or moved, $swapped of them swapped in place; [dict size $nets] nets lose their wires"
 
 # Refill with the route stage's fill cells
 set fill_cells {}
