@@ -23,7 +23,9 @@ it, and its overflow figure a global route of its tree database with three
 extra iterations, run beside the route stage, which was stopped in global
 route. Run r17's setup figures are the tree stage's before its hold
 repair, which was stopped after 80 minutes; its overflow figure is a global
-route of its placement alone.
+route of its placement alone. Run r18's setup figures are on the extraction of
+its routed layout before the ECO, its hold figure the tree stage's at FF after
+its repair, and its cells the tree stage's.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -50,6 +52,8 @@ r16   read select fences, tree     cts          -19.2    -462.1    +4.7   2,981 
       stage hold cap 10%
 r17   second relief screen over    cts tree     -20.2    -2,147.0  n/a    0         n/a    18,744     134,076
       r15's pile
+r18   port budgets referenced      detail route -113.9   -2,046.1  +4.9   0         0      n/a        142,621
+      after the wire estimate
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -57,4 +61,5 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r7_first_pass`, :doc:`r8_congestion`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
-:doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`.
+:doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
+:doc:`r18_reference_after_estimate`.

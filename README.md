@@ -150,7 +150,7 @@ no cross-level timing to add.
   r15 -44.7 ps left at FF, on the message port, operand data and fetch word port registers,
   DR-32 and DR-33), so the ECO's hold step on r14's routed layout needed 3,486 buffers. Its
   legalization now takes all fill out and puts it back with the filler placer, and the step
-  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with the signal nets of the stuck cell and its neighbours within 1 um unwired, which on r14's layout passed all three stuck pins, but the incremental route then levelled off at 12,554 markers from iteration 6 (28,992 after iteration 0), as r12's had near 10,000, with setup at -69.5 ps on the new extraction, so no ECO has routed to its end since r11 and the ECO must stay small or route every net again (runs/r16_read_select_fences.rst). The tree stage's cap is now 10%: in r16 its repair ended at +4.7 ps at FF with 10,907 buffers.
+  changed only its own cells (runs/r15_macro_clock.rst). The setup step's incremental route then stopped on scan flops' SE pins without an access point (DRT-1231); it now restarts with the signal nets of the stuck cell and its neighbours within 1 um unwired, which on r14's layout passed all three stuck pins, but the incremental route then levelled off at 12,554 markers from iteration 6 (28,992 after iteration 0), as r12's had near 10,000, with setup at -69.5 ps on the new extraction, so no ECO has routed to its end since r11 and the ECO must stay small or route every net again (runs/r16_read_select_fences.rst). The tree stage's cap is now 10%: in r16 its repair ended at +4.7 ps at FF with 10,907 buffers, and in r18 at +4.9 ps with 8,534 buffers after 7,100 s (r17's apparent stall was the repair's first pass, which visits each endpoint once). The ECO now keeps the wires of cells swapped in place between threshold-voltage variants; 94% of the 12,554 markers left by r14's trial involved a net whose wires the ECO had removed (8,154 such nets).
 - Port skew. On r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
   mean at SS (58.8 ps allowed); the ECO's clock step moves such registers to their leaf buffers'
   input nets, which put the worst at 53.1 ps on r14 (moved nets estimated). No final layout has
@@ -163,8 +163,11 @@ no cross-level timing to add.
   select, a timing-driven pass) kept that logic beside its columns, but it lay along the fences'
   inner edges and global routing overflowed there (1,911 on the placement alone, against 1 for
   r15's). A second relief screen over r15's pile (commit ad96a14) gave no overflow on the
-  placement and a largest bin of 684 loads; run r17 builds it, and its detailed route is the
-  judge. The kit's deck and LVS have not run on any layout since r11.
+  placement and a largest bin of 684 loads. Run r18 (r17's placement, with the SDC read again
+  after the wire estimate) routed with no marker after iteration 13 and no antenna violation
+  (runs/r18_reference_after_estimate.rst), but its extraction misses setup at SS by -113.9 ps
+  (-2.0 ns TNS) before any ECO, and the paths were not read. The kit's deck and LVS have not
+  run on any layout since r11.
 - Slew. The cause of run r11's 1,580 misses is fixed in the flow, not yet measured on a final
   layout.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
