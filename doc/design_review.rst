@@ -476,8 +476,13 @@ against run r14's databases (``runs/r14_relief.rst``).
        east fence's inner edge and global routing overflowed there (2,981
        after three extra iterations). A second screen over r15's pile
        (commit ad96a14) spread it to a largest bin of 684 loads with no
-       global-route overflow on the placement; its detailed route has not
-       been judged, so the finding stays open.
+       global-route overflow on the placement. Run r18, on that placement,
+       ended its route stage with no router marker after iteration 13 and
+       no antenna violation; after iteration 1 its markers lay in the band
+       between the columns (x = 40 to 160 um, y = 40 to 160 um) and cleared
+       from iteration 3 on. The router's own check is met there; the deck's
+       DRC and LVS have not run on an r18 layout, so the finding stays open
+       until they do.
      - router markers by tile at each iteration; loads of the read data nets
        by bin and global-route overflow by tile (runs r15 and r16); routing,
        drc and lvs in the sign-off

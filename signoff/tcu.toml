@@ -3,14 +3,17 @@ design = "design.json"
 patience = 4
 
 # stage names the database under judgement; an earlier one (-D stage=cts) serves for trial
-# runs of the logic and function checks while the back end is still running
+# runs of the logic and function checks while the back end is still running. layout names the
+# folder of the database and GDS under judgement: a trial layout finished in a folder of its own
+# (-D layout=build/preeco) is judged there, while the build's own stays in build/flow.
 [vars]
 stage = "final"
+layout = "build/flow"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
