@@ -131,11 +131,11 @@ early: global_place
 # Continuous integration, the README's test command
 
 # scripts/ci.sh runs the placement chain beside the checks that need no placement, each
-# target with its own log in build/ci. The chain sets the pace: synthesis takes about 370 s,
-# floorplan to scan 140 s and global placement 700 s. Then early (about 370 s), ci-place,
-# check-floorplan and its test read global_place.odb together. function (about 320 s on
-# SIGNOFF_JOBS cores), bench-threads (200 s) and the own checks' cases need about nine
-# minutes together, so they run one after another beside the chain.
+# target with its own log in build/ci. The chain sets the pace: on a clean clone of commit
+# 8cd012c synthesis took 136 s, floorplan to scan 51 s and global placement 275 s; then early
+# (121 s), ci-place, check-floorplan and its test read global_place.odb together. function
+# (169 s on SIGNOFF_JOBS cores), bench-threads (90 s) and the own checks' cases run one after
+# another beside the chain. The whole took 9.7 minutes beside a layout run's tree stage.
 .PHONY: ci
 ci:
 	scripts/ci.sh

@@ -3,19 +3,8 @@
 #        openroad -exit scripts/clock_arrivals.tcl
 # Placement estimates are used unless SPEF names an extraction of the same database.
 
-source flow/common.tcl
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-if {$corner ni {SS FF TT}} {
-    utl::error FLW 90 "CORNER must be SS, FF or TT"
-}
-foreach file $liberty_files {
-    read_liberty [string map [list _SS_ _${corner}_] $file]
-}
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
-    utl::error FLW 91 "CHECK_DB must name a database with a clock tree"
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
+source scripts/corner_database.tcl
+set corner [read_corner_database]
 read_constraints $sdc_file
 set_layer_parasitics
 if {[info exists ::env(SPEF)]} {

@@ -5,23 +5,11 @@
 # read after the parasitics, so that the port budgets' reference register is chosen on them, as
 # the flow's later stages and the sign-off choose it. With OUT, one line per endpoint is written
 # (endpoint, startpoint, slack, arrival at the start pin, data delay from there, capture clock
-# arrival), so that
-# two databases of one run can be compared endpoint by endpoint.
+# arrival), so that two databases of one run can be compared endpoint by endpoint.
 
-source flow/common.tcl
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-if {$corner ni {SS FF TT}} {
-    utl::error FLW 120 "CORNER must be SS, FF or TT"
-}
+source scripts/corner_database.tcl
+set corner [read_corner_database]
 set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 200}]
-foreach file $liberty_files {
-    read_liberty [string map [list _SS_ _${corner}_] $file]
-}
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
-    utl::error FLW 121 "CHECK_DB must name a database with a clock tree"
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
 set_layer_parasitics
 if {[info exists ::env(SPEF)]} {
     if {![file exists $::env(SPEF)]} {

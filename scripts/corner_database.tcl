@@ -1,0 +1,21 @@
+# Opening shared by the project's timing readers: the flow's procedures, one corner's libraries
+# (CORNER=SS|FF|TT, SS by default) and the database named by CHECK_DB, with its clocks taken as
+# built. Returns the corner.
+
+source flow/common.tcl
+
+proc read_corner_database {} {
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+    if {$corner ni {SS FF TT}} {
+        utl::error FLW 90 "CORNER must be SS, FF or TT"
+    }
+    foreach file $::liberty_files {
+        read_liberty [string map [list _SS_ _${corner}_] $file]
+    }
+    if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+        utl::error FLW 91 "CHECK_DB must name a database with a clock tree"
+    }
+    read_db $::env(CHECK_DB)
+    set ::clock_tree_built 1
+    return $corner
+}

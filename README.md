@@ -112,7 +112,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five and seven threads, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`, 26 minutes on a clean copy of an idle machine, 30 minutes beside a layout run) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five and seven threads, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`; 9.7 minutes on a clean clone of commit 8cd012c beside the tree stage of a layout run, where earlier sessions on a slower host took 22 to 30 minutes) |
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
