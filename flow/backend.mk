@@ -61,6 +61,27 @@ gds: finish
 	    -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map=$(abspath $(TECH_DIR))/asap7_m7.map -r $(FLOW_HOME)/util/def2stream.py
 
+# Trial layout before the ECO
+# The routed database is finished and streamed in a folder of its own, so that the sign-off's
+# routing, drc and lvs checks can judge the router's result while the ECO runs:
+#   signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco -D stage=final \
+#       --out build/signoff/preeco
+PREECO_DIR := build/preeco
+
+.PHONY: preeco
+preeco: route
+	mkdir -p $(PREECO_DIR)
+	ln -sfn $(abspath $(FLOW_DIR))/route.odb $(PREECO_DIR)/eco.odb
+	FLOW_DIR=$(PREECO_DIR) scripts/stage.sh preeco_final $(PREECO_DIR)/final.odb flow/finish.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/route.sha256 -- $(RUN_OPENROAD) flow/finish.tcl
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(PREECO_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(PREECO_DIR)
+	GDS_ALLOW_EMPTY='fakeram7_.*' scripts/stage.sh preeco_gds $(PREECO_DIR)/final.gds $(STAMPS)/preeco_final.sha256 \
+	    $(PREECO_DIR)/klayout.lyt \
+	    -- $(KLAYOUT) -zz -rd design_name=tcu -rd in_def=$(PREECO_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= -rd out_file=$(PREECO_DIR)/final.gds -rd tech_file=$(PREECO_DIR)/klayout.lyt \
+	    -rd layer_map=$(abspath $(TECH_DIR))/asap7_m7.map -r $(FLOW_HOME)/util/def2stream.py
+
 # Sign-off
 # The sign-off command judges the final layout in both modes and every corner. The project's
 # own scripts then check what it does not: the floorplan and scan targets on the final

@@ -695,8 +695,57 @@ while 1 {
     }
     incr restarts
 }
-set_thread_count $thread_count
 set violations [drt::detailed_route_num_drvs]
+
+# Markers left at the cap
+# In run r14's trial the incremental route levelled off at 12,554 markers from iteration 6, and
+# 94% of them involved a net whose wires the ECO had removed, against neighbours whose wires it
+# had kept. Those neighbours are the part that the router did not rework, so each net named by
+# a marker that is left loses its wires and the router runs again, up to marker_rounds times
+# while the count falls. Clock and supply nets keep theirs.
+set marker_rounds 2
+# The router writes REPORT at its end and REPORT-N.rpt after each iteration N; the newest of them
+# holds the markers left.
+proc marker_nets {report} {
+    set reports [glob -nocomplain $report ${report}-*.rpt]
+    if {![llength $reports]} {
+        utl::error FLW 112 "no router report $report to read the markers' nets from"
+    }
+    set report [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    set block [ord::get_db_block]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} {
+            utl::error FLW 117 "the router's report names net $name, which the database does not hold"
+        }
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+for {set round 1} {$violations > 0 && $round <= $marker_rounds} {incr round} {
+    set nets_left [marker_nets $flow_dir/reports/$output.drc.rpt]
+    if {![llength $nets_left]} {
+        utl::warn FLW 113 "$violations markers left, none of them on a signal net; no further round"
+        break
+    }
+    unwire $nets_left
+    utl::info FLW 114 "$violations markers left after the capped route: $marker_rounds round $round unwires the [llength $nets_left] signal nets that they name"
+    set before_round $violations
+    if {[catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
+                    -droute_end_iter $eco_iterations -verbose 1} message]} {
+        utl::error FLW 115 "ECO detailed route stopped in marker round $round: $message"
+    }
+    set violations [drt::detailed_route_num_drvs]
+    utl::info FLW 116 "marker round $round: $before_round markers before, $violations after"
+    if {$violations >= $before_round} break
+}
+set_thread_count $thread_count
 
 utl::teeStringBegin
 check_antennas -report_file $flow_dir/reports/eco.antenna.txt
