@@ -1,5 +1,12 @@
 // Dispatch payload waiting for its write to r0 of the new thread. Its registers
-// take the port's data, so they run on the ungated clock with a load enable.
+// take the port's data, so they run on the ungated clock. While the buffer is
+// empty they follow the port every cycle, and they hold while it is full: the
+// data is read only while full, and a take comes only while empty, so the
+// cycle of the take loads the taken payload. The load enable is thus the
+// buffer's own full flag, not the take, which came from dispatch_valid through
+// the thread match and fanned out to every bit after the port's budget
+// (design review DR-24: the worst setup endpoints after the tree in runs r14
+// and r18).
 
 module tcu_r0_buffer
   import tcu_pkg::*;
@@ -30,7 +37,7 @@ module tcu_r0_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!full) begin
       thread <= take_thread;
       data   <= take_data;
     end

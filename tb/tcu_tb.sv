@@ -511,7 +511,10 @@ module tcu_tb;
     cycles(24);
     if (r.seen)
       env.fail($sformatf("%s issued without credit for all its beats", r.name()));
+    // While the held result returns, the idle dispatch port names its thread: the block must ignore the
+    // payload of a port whose valid is low, so no write of that thread may wait for it.
     if (lone != null) begin
+      env.idle_dispatch_thread = lone.thread;
       while ((env.cyc + 5) % 4 != phase)
         @(posedge bench_clk);
       env.release_rec(lone);
@@ -521,6 +524,7 @@ module tcu_tb;
     env.release_credits(p, 1);
     wait_seen(r, 100);
     ready = x + CREDIT_TO_ISSUE;
+    env.idle_dispatch_thread = -1;
     if (lone != null && lone.ret_cycle != x - 4)
       env.fail($sformatf("%s returned in cycle %0d, not four cycles before the credit pulse in %0d", lone.name(),
                          lone.ret_cycle, x));

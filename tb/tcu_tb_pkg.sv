@@ -1000,6 +1000,7 @@ package tcu_tb_pkg;
     // the results of one thread can be given their own, longer latency
     int slow_thread;
     int slow_latency;
+    int idle_dispatch_thread;
     pending_result results[2][$];
     pending_result responses[$];
     int rsp_delay_min, rsp_delay_max;
@@ -1108,6 +1109,7 @@ package tcu_tb_pkg;
       latency_max[1] = 8;
       slow_thread = -1;
       slow_latency = 0;
+      idle_dispatch_thread = -1;
       rsp_delay_min = 2;
       rsp_delay_max = 12;
       rsp_gap_percent = 0;
@@ -1154,6 +1156,8 @@ package tcu_tb_pkg;
     // every such cycle, in reset too. A payload with its valid high is left as driven: it holds while
     // dispatch_ready is low. Thread numbers stay below NUM_THREADS, as the specification asks of any
     // input.
+    // idle_dispatch_thread, when not -1, is the thread number driven on the dispatch port while its valid
+    // is low, a value as undefined there as any other.
     function void noise_core_payloads();
       if (!i_fetch_valid) begin
         i_fetch_thread = 3'(noise_range(0, nthreads - 1));
@@ -1161,6 +1165,8 @@ package tcu_tb_pkg;
       end
       if (!i_dispatch_valid) begin
         i_dispatch_thread = 3'(noise_range(0, nthreads - 1));
+        if (idle_dispatch_thread >= 0)
+          i_dispatch_thread = 3'(idle_dispatch_thread);
         i_dispatch_data = noise256();
       end
       for (int p = 0; p < 2; p++)
