@@ -341,8 +341,15 @@ r11 as its reason.
        midway between early and late as the sign-off takes them, from its
        leaf to the net that feeds the leaf's buffer; tried on r14's routed
        database it moved 16 of the r0 buffer's data registers and took the
-       worst from 60.4 to 53.1 ps (moved nets estimated). The sign-off's own
-       verdict waits for a final layout.
+       worst from 60.4 to 53.1 ps (moved nets estimated). On run r18's
+       routed extraction the same step found the worst port register
+       17.8 ps after the mean and moved none. The r0 buffer's port
+       registers then led setup instead (-26.5 ps after r18's tree,
+       -33.1 ps on its extraction), their enable being the take derived
+       from ``dispatch_valid``; commit e9772b9 loads them while the buffer
+       is empty, so that their enable is the buffer's own full flag (run
+       r19: +0.4 ps after the tree, starting utilization 51.98% against
+       52.44%). The sign-off's own verdict waits for a final layout.
      - ``make clock-arrivals``; the sign-off clocks check (port skew)
    * - DR-25
      - The FPU pins (north half of the east edge) were fed from the chain's
@@ -451,7 +458,8 @@ against run r14's databases (``runs/r14_relief.rst``).
      - medium
      - The case held. ``make ci`` on a clean clone of 636d69f passes
        ``check-floorplan`` at 52.44%; the margin is stated in the r14
-       record, and every later RTL change must show its area.
+       record, and every later RTL change must show its area. Commit
+       e9772b9 (the r0 buffer's enable) took it to 51.98% (run r19).
      - ``make check-floorplan`` in CI
    * - DR-30
      - The relief screen does not change the recorded cause of the

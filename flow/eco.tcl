@@ -637,8 +637,9 @@ if {$step eq "hold"} {
 # Iterations 0 to 2 route the nets without wires, and the rest repair markers, each pass about
 # halving them (run r11). Each of the first three still checks every window, 9 to 24 minutes
 # on eight threads (run r12). The cap bounds the stage's time; the router stops earlier once
-# no marker is left.
-set eco_iterations 12
+# no marker is left. The incremental route levelled off from iteration 3 on run r18 and from
+# iteration 6 on r14's trial, so the cap is six, and a marker round and the full reroute follow.
+set eco_iterations 6
 # The router needs about 30 GB here on eight threads as on fourteen (run r12), so nothing
 # large may run beside it.
 # The router can stop in its pin access with DRT-1231 on a pin of a net that the ECO did not
@@ -669,41 +670,49 @@ proc access_neighbourhood_nets {inst reach} {
     }
     return [dict values $nets]
 }
-set_thread_count 14
+# One router run up to iterations, started again after each DRT-1231 with the stuck pins'
+# neighbourhoods unwired, up to route_restarts times in all; returns the markers left.
 set restarts 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
-                           -droute_end_iter $eco_iterations -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $restarts >= $route_restarts} {
-        utl::error FLW 86 "ECO detailed route stopped after $restarts restarts: $message"
-    }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 110 "ECO detailed route stopped on $pin, which names no instance"
+proc route_with_restarts {iterations what} {
+    global flow_dir output block route_restarts access_reach restarts
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
+                               -droute_end_iter $iterations -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {![llength $pins] || $restarts >= $route_restarts} {
+            utl::error FLW 86 "ECO detailed route ($what) stopped after $restarts restarts: $message"
         }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        set around [access_neighbourhood_nets $inst $access_reach]
-        unwire [concat [list $net] $around]
-        utl::warn FLW 111 [format "no access point on %s: %s and %d signal nets within %.1f um lose their wires and the router starts again" \
-            $pin [$net getName] [llength $around] $access_reach]
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 110 "ECO detailed route stopped on $pin, which names no instance"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            set around [access_neighbourhood_nets $inst $access_reach]
+            unwire [concat [list $net] $around]
+            utl::warn FLW 111 [format "no access point on %s: %s and %d signal nets within %.1f um lose their wires and the router starts again" \
+                $pin [$net getName] [llength $around] $access_reach]
+        }
+        incr restarts
     }
-    incr restarts
+    return [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
+set_thread_count 14
+set violations [route_with_restarts $eco_iterations incremental]
 
 # Markers left at the cap
 # In run r14's trial the incremental route levelled off at 12,554 markers from iteration 6, and
 # 94% of them involved a net whose wires the ECO had removed, against neighbours whose wires it
 # had kept. Those neighbours are the part that the router did not rework, so each net named by
-# a marker that is left loses its wires and the router runs again, up to marker_rounds times
-# while the count falls. Clock and supply nets keep theirs.
-set marker_rounds 2
+# a marker that is left loses its wires and the router runs again while the count falls. On
+# run r18 the incremental route levelled off at 21,579 markers from its iteration 3 (9,915 of
+# them shorts, over the whole die); the round that unwired the 6,548 nets they named went from
+# 108,309 markers to 39,884 in two iterations and stopped on DRT-1231 before it ended.
+set marker_rounds 1
 # The router writes REPORT at its end and REPORT-N.rpt after each iteration N; the newest of them
 # holds the markers left.
 proc marker_nets {report} {
@@ -735,15 +744,31 @@ for {set round 1} {$violations > 0 && $round <= $marker_rounds} {incr round} {
         break
     }
     unwire $nets_left
-    utl::info FLW 114 "$violations markers left after the capped route: $marker_rounds round $round unwires the [llength $nets_left] signal nets that they name"
+    utl::info FLW 114 "$violations markers left after the capped route: round $round of $marker_rounds unwires the [llength $nets_left] signal nets that they name"
     set before_round $violations
-    if {[catch {detailed_route -output_drc $flow_dir/reports/$output.drc.rpt -drc_report_iter_step 1 \
-                    -droute_end_iter $eco_iterations -verbose 1} message]} {
-        utl::error FLW 115 "ECO detailed route stopped in marker round $round: $message"
-    }
-    set violations [drt::detailed_route_num_drvs]
+    set violations [route_with_restarts $eco_iterations "marker round $round"]
     utl::info FLW 116 "marker round $round: $before_round markers before, $violations after"
     if {$violations >= $before_round} break
+}
+
+# Last resort: every signal net rerouted
+# Should markers still be left, every signal net loses its wires and the router routes them all
+# from their guides, as the route stage does, to its cap; clock and supply nets keep theirs.
+# The placement stays the ECO's, and the route stage's router ended clean after iteration 13
+# on the same placement (run r18). Wires of paths that the ECO did not touch move, so the
+# figures below are on a new extraction.
+set full_iterations 20
+set rerouted 0
+if {$violations > 0} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        lappend signal_nets $net
+    }
+    unwire $signal_nets
+    set rerouted [llength $signal_nets]
+    utl::warn FLW 118 "$violations markers left after the marker rounds: all $rerouted signal nets lose their wires and are routed again"
+    set violations [route_with_restarts $full_iterations "every signal net"]
 }
 set_thread_count $thread_count
 
@@ -769,7 +794,7 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps, hold WNS %7.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps, hold WNS %7.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  nets rerouted in full %d  SLVT %.1f%% of %d  %d s  (extracted)" \
     $output [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}] [electrical_violations] $violations $antenna_nets $changed \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [electrical_violations] $violations $antenna_nets $changed $rerouted \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]]

@@ -25,7 +25,8 @@ route. Run r17's setup figures are the tree stage's before its hold
 repair, which was stopped after 80 minutes; its overflow figure is a global
 route of its placement alone. Run r18's setup figures are on the extraction of
 its routed layout before the ECO, its hold figure the tree stage's at FF after
-its repair, and its cells the tree stage's.
+its repair, and its cells the tree stage's. Run r19's setup figures are global
+route's, its hold figure and cells the tree stage's after its repair.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -54,6 +55,7 @@ r17   second relief screen over    cts tree     -20.2    -2,147.0  n/a    0     
       r15's pile
 r18   port budgets referenced      detail route -113.9   -2,046.1  +4.9   0         0      n/a        142,621
       after the wire estimate
+r19   r0 buffer loads while empty  global route -11.9    -40.0     +4.8   0         n/a    n/a        142,829
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -62,4 +64,4 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
 :doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
-:doc:`r18_reference_after_estimate`.
+:doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`.

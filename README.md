@@ -7,42 +7,38 @@ a scoreboard of eight results in flight and sixteen send tokens, and a 4 KB regi
 two `fakeram7_64x256` macros, so the block carries twelve macros. It is hardened on ASAP7 cut to
 metal M1 to M7 and runs at 850 MHz (1,176 ps).
 
-![TCU after detailed routing, run r14 (route stage, before the ECO): macro columns at the west and east edges, supply straps and signal wires between them; drawn by scripts/layout_picture.tcl](runs/r14_routed.png)
+![TCU after detailed routing, run r18 (route stage, before the ECO): macro columns at the west and east edges, supply straps and signal wires between them; drawn by the finish stage of make preeco](runs/r18_routed.png)
 
 The block is **not signed off**. The RTL was frozen at commit 9718a5f and changed after the
-freeze for the review's findings: the read bus order of DR-25 (commit 312dc56), and the port
-registers of DR-24 on the ungated clock with the second instruction word's gate freed of the
-grant (commits 2d9986e and 636d69f; the frozen outline now starts at 52.44% utilization). Run r11
-took the block through detailed routing, the ECO, fill, GDS and hand-off views, and the sign-off
-command judged its final layout (runs/r11_first_pass.rst). Every function and logic check passes
-there, as do placement, grid, macros, power and IR drop; drc, lvs, electrical and slack fail. Run
-r13 (runs/r13_closure.rst) took each miss class at its cause before routing, and run r14
-(runs/r14_relief.rst) put the port registers on the ungated clock and a relief screen over the
-router's crowded tiles: its tree stage has the port registers within 50.3 ps of the mean at SS
-(58.8 ps allowed; 61.3 ps on the routed extraction), setup at -9.7 ps on global-route estimates,
-and its router ended with no marker after its iteration 12. Its extracted setup after routing is
--85.0 ps at SS, led by the macros' write data with the macros clocked 19 to 88 ps before the
-register mean. Run r15 (runs/r15_macro_clock.rst) aims the macros at the register mean and adds
-a clock step to the ECO that trims each macro and moves late port registers on the routed
-extraction; tried on r14's routed database, that step took the macros' worst write slack from
--85.0 to -6.9 ps. r15's own route stage was stopped in its iteration 6 with 12,069 markers,
-where the placer had piled the read select logic of both macro columns in the band's middle.
-Run r16 (runs/r16_read_select_fences.rst) fenced each column's read select beside its macros for
-the global placer and raised the tree stage's hold cap to 10%: timing improved at every stage
-(-19.2 ps after the tree against r15's -63.7 ps, hold at FF +4.7 ps after the tree stage's
-repair), but the read select then lay along the east fence's inner edge, in the path of the
-east-edge nets, and global routing overflowed there (2,981 after three extra iterations, against
-1 for r15's placement), so r16 was stopped in global route. Main now carries a second relief
-screen over r15's pile instead (commit ad96a14, run r17, runs/r17_second_screen.rst), which on
-r15's netlist spread the pile to a largest bin of 684 loads (r14: 622) with no global-route
-overflow on the placement and reached -20.2 ps after the tree; its tree stage's hold repair ran
-far slower than r16's and levelled off at -5.5 ns TNS, and was stopped when the flow's post-tree
-stages were changed to read the SDC again after estimating their wires, since the port budgets'
-reference register had been chosen on ideal wires (6 ps off at FF). No layout since r11 is
-final. The sign-off's port audits, which had never ended in a working
-session, now take about four hours for both modes side by side: its sdc check passed on r14's
-routed layout (21 of 21 items, 14,321 s); clocks, constrained and exceptions wait for a final
-layout.
+freeze for the review's findings: the read bus order of DR-25 (commit 312dc56), the port
+registers of DR-24 on the ungated clock (commits 2d9986e and 636d69f), and the r0 buffer's port
+registers loading on the buffer's own full flag instead of a take derived from `dispatch_valid`
+(DR-24, commit e9772b9; the frozen outline now starts at 51.98% utilization). Run r11
+(runs/r11_first_pass.rst) is the only layout that the full sign-off has judged: every function
+and logic check passed there, as did placement, grid, macros, power and IR drop, while drc, lvs,
+electrical and slack failed. The runs since then took those misses at their causes (runs table
+in runs/runs.rst). Where they stand:
+
+- Routing, DRC and LVS. Run r18 (runs/r18_reference_after_estimate.rst) routed with no router
+  marker after iteration 13 and no antenna violation. On that router layout, finished before any
+  ECO (`make preeco`), the sign-off's routing, drc (132 of 660 windows) and lvs checks passed
+  every item of their own: r11's 403 deck markers and 384 shorts at the east climb are gone. No
+  final layout has been judged since.
+- Setup at SS. r18's extraction misses by -113.9 ps, where its global-route estimate read
+  -19.7 ps: nets detoured in the band between the macro columns (the slowest tenth of the 40 to
+  100 um nets are 1.6 to 2.1 times their estimate; long nets match it), on the read routing
+  selects into the FPU stage and the return queues' write data into the macros, and the r0
+  buffer's enable. Run r19 (runs/r19_r0_buffer_enable.rst) takes the r0 buffer's enable off the
+  port and reaches global route at -11.9 ps with -40.0 ps of TNS (r18: -1,435.6 ps).
+- The ECO. On r18's routed database its clock step took the macros' worst write slack from
+  -59.0 to -13.8 ps, its hold step FF hold from -27.2 to -0.1 ps, and its setup step setup from
+  -113.9 to -19.9 ps (new nets estimated), but its incremental route levelled off at 21,579
+  markers from iteration 3, spread over the whole die, as r14's trial had at 12,554, and the
+  marker round after it stopped on a pin without access point, so r18 has no final layout. The
+  ECO now ends, if markers are still left after one marker round, by routing every signal net
+  again from its guides; that step has not run yet.
+- The sign-off's port audits take about four hours for both modes side by side (sdc passed on
+  r14's routed layout, 14,321 s); a full sign-off needs a final layout of the current RTL.
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
 
