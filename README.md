@@ -58,7 +58,7 @@ measured and by which run and commit.
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
-| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it; r15: 12,069 markers after the router's iteration 5 (r14: 197), in x = 80 to 120 um where the east banks' read select logic was piled, and the route stage stopped | r11 (916507a), r13 (36b9536), r14 (2d9986e), r15 (910625a) |
+| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it; r15: 12,069 markers after the router's iteration 5 (r14: 197), in x = 80 to 120 um where the east banks' read select logic was piled, and the route stage stopped; r18: no marker after the router's iteration 13, and on that layout before the ECO the sign-off's routing, drc (132 windows) and lvs checks passed their own items; r18's ECO route stalled at 21,579 markers | r11 (916507a), r13 (36b9536), r14 (2d9986e), r15 (910625a), r18 (8269a71) |
 | grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% on the final database | r11 (916507a) |
 | static IR drop | at most 2.5% per rail | 0.44% on VDD and 0.45% on VSS at 119 mW of workload power (sign-off, ideal supplies on the rails' M7 pins) | r11 (916507a) |
 | placed cells | about 50,000 in the requirements, an estimate; 130,000 to 140,000 in the plan corrected after run r1 (doc/plan.rst, Size estimate) | 135,733 on the final database (127,878 after placement), within the corrected plan; r14: 133,702 after placement, 144,461 after the tree and its hold buffers | r11 (916507a), r14 (2d9986e) |
@@ -134,7 +134,9 @@ Every miss stands in `signoff/pending` with its figure and cause. The design is 
 no cross-level timing to add.
 
 - Setup at SS. Run r14 reached -9.7 ps on global-route estimates and r15 -14.0 ps, led by the r0
-  buffer's data behind its load enable. The instruction buffers' head and front gates still take
+  buffer's data behind its load enable, which run r19 takes off the dispatch port (-11.9 ps,
+  -40.0 ps TNS at global route). On r18's extraction the worst paths are nets detoured in the
+  band between the columns (runs/r18_reference_after_estimate.rst). The instruction buffers' head and front gates still take
   the grant in their enables (DR-28): r15's head gate clones lay at -63.7 ps after the tree, and
   the front gate clones lead the ECO's setup repair on r14's routed layout.
 - Macro clocks (DR-26). On r14's routed extraction the macros sat 19 to 88 ps before the
@@ -161,9 +163,11 @@ no cross-level timing to add.
   r15's). A second relief screen over r15's pile (commit ad96a14) gave no overflow on the
   placement and a largest bin of 684 loads. Run r18 (r17's placement, with the SDC read again
   after the wire estimate) routed with no marker after iteration 13 and no antenna violation
-  (runs/r18_reference_after_estimate.rst), but its extraction misses setup at SS by -113.9 ps
-  (-2.0 ns TNS) before any ECO, and the paths were not read. The kit's deck and LVS have not
-  run on any layout since r11.
+  (runs/r18_reference_after_estimate.rst), and on that router layout, finished before any ECO,
+  the sign-off's routing, drc (132 windows) and lvs checks passed every item of their own. Its
+  extraction misses setup at SS by -113.9 ps (-2.0 ns TNS) before any ECO, and the ECO's
+  incremental route then stalled at 21,579 markers, so no final layout has been judged since
+  r11.
 - Slew. The cause of run r11's 1,580 misses is fixed in the flow, not yet measured on a final
   layout.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
