@@ -59,3 +59,48 @@ Global route
 
 No overflow, and setup on the global-route estimates at -11.9 ps with
 -40.0 ps of TNS (r18: -19.7 and -1,435.6 ps).
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+    iteration       0       1       2      3    4    5   6   7   8   9  10  11  12  13
+    r18       111,862  46,419  43,373  6,322 1,650 428 188 117  74  38  21  17  17   0
+    r19       108,533  41,040  38,024  4,594  973 215  51  17  16  16  10   8   8   0
+
+    route    setup WNS   -94.2 TNS   -4100.1 ps (slow)  overflow 0  DRC 0  antenna nets 0  SLVT 1.2% of 138100  3094 s  (extracted)
+
+The router ended with no marker after iteration 13 and no antenna violation,
+with fewer markers than r18's at every iteration. On the extraction, setup at
+SS misses by -94.2 ps (r18: -113.9 ps) with -4.1 ns of TNS (r18: -2.0 ns).
+By ``scripts/worst_paths.tcl``, the 300 worst endpoints by group (endpoints,
+worst slack in ps):
+
+.. code-block:: text
+
+    u_datapath.u_fpu_stage                  19    -94.2
+    u_issue.g_thread.u_ibuf                 13    -59.0
+    g_thread.u_grf_bank.u_even              55    -54.6
+    u_issue.u_branch_port                   28    -43.0
+    u_datapath.u_send_instruction_gate       2    -37.4
+    g_thread.u_grf_bank.u_odd               35    -34.4
+    u_datapath.g_sequencer.u_operand_seq   139    -15.8
+    u_datapath.u_r0_buffer                   1     -4.9
+
+The r0 buffer is off the list. The lead is the same as r18's: FPU stage
+operand bits fed from thread 0's and thread 1's read routing selects
+(``route_odd_q`` and ``route_even_q``), with 1,009 to 1,113 ps of data. The
+FPU read bus ends beside its pins at thread 3 (DR-25), so thread 0's
+operands cross the band, and in both runs the worst of those nets are the
+ones the router detoured. Then come thread 5's head gate enable with the
+grant in it (DR-28, -59.0 ps), the macros' write data from the message
+queue's read select (DR-26, -54.6 ps; the ECO's clock step trims these) and
+the branch port (-43.0 ps). The ECO has not run on r19.
+
+Not run
+-------
+
+No ECO, finishing, GDS or sign-off ran on r19 in this record. Its routed
+database is in the build cache with its stamps, so ``make eco`` starts from
+it, with the ECO's route of commit c4f8608.

@@ -25,8 +25,9 @@ route. Run r17's setup figures are the tree stage's before its hold
 repair, which was stopped after 80 minutes; its overflow figure is a global
 route of its placement alone. Run r18's setup figures are on the extraction of
 its routed layout before the ECO, its hold figure the tree stage's at FF after
-its repair, and its cells the tree stage's. Run r19's setup figures are global
-route's, its hold figure and cells the tree stage's after its repair.
+its repair, and its cells the tree stage's. Run r19's setup figures are on the
+extraction of its routed layout before the ECO (global route: -11.9 ps, -40.0 ps
+TNS), its hold figure and cells the tree stage's after its repair.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -55,7 +56,7 @@ r17   second relief screen over    cts tree     -20.2    -2,147.0  n/a    0     
       r15's pile
 r18   port budgets referenced      detail route -113.9   -2,046.1  +4.9   0         0      n/a        142,621
       after the wire estimate
-r19   r0 buffer loads while empty  global route -11.9    -40.0     +4.8   0         n/a    n/a        142,829
+r19   r0 buffer loads while empty  detail route -94.2    -4,100.1  +4.8   0         0      n/a        142,829
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,

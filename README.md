@@ -29,7 +29,11 @@ in runs/runs.rst). Where they stand:
   100 um nets are 1.6 to 2.1 times their estimate; long nets match it), on the read routing
   selects into the FPU stage and the return queues' write data into the macros, and the r0
   buffer's enable. Run r19 (runs/r19_r0_buffer_enable.rst) takes the r0 buffer's enable off the
-  port and reaches global route at -11.9 ps with -40.0 ps of TNS (r18: -1,435.6 ps).
+  port and reaches global route at -11.9 ps with -40.0 ps of TNS (r18: -1,435.6 ps); it
+  routed with no marker after iteration 13, and its extraction misses by -94.2 ps (-4.1 ns
+  TNS), led again by thread 0's read data into the FPU stage, which crosses the band to the
+  FPU pins, then the head gate enable of DR-28 and the macros' write data. The ECO has not run
+  on r19.
 - The ECO. On r18's routed database its clock step took the macros' worst write slack from
   -59.0 to -13.8 ps, its hold step FF hold from -27.2 to -0.1 ps, and its setup step setup from
   -113.9 to -19.9 ps (new nets estimated), but its incremental route levelled off at 21,579
@@ -44,7 +48,7 @@ measured and by which run and commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables); r15 on global-route estimates: WNS -14.0 ps, TNS -79.9 ps; the ECO's clock step on r14's routed extraction took the macros' worst write slack from -85.0 to -6.9 ps (new nets estimated) | r11 (916507a), r14 (2d9986e), r15 (910625a) |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables); r15 on global-route estimates: WNS -14.0 ps, TNS -79.9 ps; the ECO's clock step on r14's routed extraction took the macros' worst write slack from -85.0 to -6.9 ps (new nets estimated); routed extraction before the ECO: r18 -113.9 ps, TNS -2,046 ps; r19 -94.2 ps, TNS -4,100 ps (global route -11.9 ps) | r11 (916507a), r14 (2d9986e), r15 (910625a), r18 (8269a71), r19 (e9772b9) |
 | hold at FF | 8 ps uncertainty | sign-off of the final layout: WNS -35.6 ps on 5,391 endpoints in func mode and -54.3 ps on 5,378 in shift mode; r14 after the tree stage's repair, shift paths included: WNS -36.5 ps, TNS -6.0 ns, on the message port and operand data registers (r13: -58.6 ps, -7.4 ns); the ECO's hold step on r14's routed extraction, 3,486 buffers: -34.5 ps to -15.3 ps (new nets estimated) | r11 (916507a), r14 (2d9986e) |
 | port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
