@@ -117,6 +117,7 @@ committed.
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
 | `make cts route eco finish gds` | the back-end stages, each saving its database: clock tree, global and detailed routing (rows filled first), the ECO on the routed database, the final database, netlist and extraction, and the GDS |
+| `make preeco` | finishes and streams the routed database in `build/preeco`, a trial layout before the ECO, for `signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco --out build/signoff/preeco` |
 | `make handoff` | the views for the GPU top in `build/handoff` (database, GDS, netlists, SPEF, timing models of both modes at SS, TT and FF, abstract LEF, pin order, SDC), see doc/integration.rst; `make update-views` copies the committed ones in `views/` |
 | `make clock-arrivals` | clock arrivals of gated, ungated and port registers at SS and FF on the tree stage's database, the AXI slave's port registers against the `axi_clk` mean (`SKEW_LIMIT=ps` makes it fail past a limit) |
 | `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
@@ -127,6 +128,7 @@ committed.
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make check-gds-keepout GDS=...` | no M1 to M5 shape in the north-east keep-out of a GDS |
 | `make test-check-floorplan test-xcheck test-gds-layers test-gds-keepout test-bench-threads test-drc-tiles` | each own check rejects its bad input from `tests/cases/` |
+| `CHECK_DB=... [SPEF=...] scripts/worst_paths.tcl` (in `openroad -exit`) | the worst setup endpoints at one corner by group, each split into start arrival, data delay and capture clock (`OUT=file.csv` for comparing two databases) |
 | `scripts/drc_tiles.py REPORT [--supply VDD VSS]` | counts the detailed router's DRC markers in tiles of the die, by layer and by type, and with `--supply` those that touch the supply nets |
 
 A stage reruns only when the content of its inputs or its command line changes. Thread counts
