@@ -98,9 +98,29 @@ grant in it (DR-28, -59.0 ps), the macros' write data from the message
 queue's read select (DR-26, -54.6 ps; the ECO's clock step trims these) and
 the branch port (-43.0 ps). The ECO has not run on r19.
 
+ECO clock and hold steps
+------------------------
+
+The ECO's first two steps ran on r19's routed database at the end of the
+session (commit d6d7786's flow), the setup step with its route not yet:
+
+.. code-block:: text
+
+    eco_clock  clock before: WNS -94.2 TNS -4100.4 ps (extracted, new nets estimated), 410 electrical, 0 DRC markers from the route stage
+    eco_clock  eco_clock setup WNS   -94.2 TNS   -2678.1 ps (slow, estimated)  changed cells 9  nets unrouted 18  451 s
+    eco_hold   hold before: WNS -24.0 TNS -1266.7 ps (extracted, new nets estimated), 170 electrical, 0 DRC markers from the route stage
+    eco_hold   eco_hold hold WNS    -4.1 TNS      -9.0 ps (fast, estimated)  changed cells 1743  nets unrouted 3464  310 s
+
+The clock step trimmed the macros' clocks to 373 to 439 ps against a
+register mean of 398.4 ps; the worst write slack left is -9.4 ps (thread 3's
+even macro), and thread 0's even macro keeps 30.8 ps of read slack. The
+worst port register lies 36.5 ps after the mean (45 ps target), and none was
+moved. The hold step took FF hold from -24.0 to -4.1 ps with 1,743 changed
+cells, on estimated new nets.
+
 Not run
 -------
 
-No ECO, finishing, GDS or sign-off ran on r19 in this record. Its routed
-database is in the build cache with its stamps, so ``make eco`` starts from
-it, with the ECO's route of commit c4f8608.
+No ECO setup step, finishing, GDS or sign-off ran on r19 in this record. Its
+databases are in the build cache with their stamps, so ``make eco`` starts
+from the setup step, with the ECO's route of commit c4f8608.

@@ -32,8 +32,9 @@ in runs/runs.rst). Where they stand:
   port and reaches global route at -11.9 ps with -40.0 ps of TNS (r18: -1,435.6 ps); it
   routed with no marker after iteration 13, and its extraction misses by -94.2 ps (-4.1 ns
   TNS), led again by thread 0's read data into the FPU stage, which crosses the band to the
-  FPU pins, then the head gate enable of DR-28 and the macros' write data. The ECO has not run
-  on r19.
+  FPU pins, then the head gate enable of DR-28 and the macros' write data. The ECO's clock and
+  hold steps ran on r19 (worst macro write slack -9.4 ps, FF hold -4.1 ps, new nets
+  estimated); its setup step and route have not.
 - The ECO. On r18's routed database its clock step took the macros' worst write slack from
   -59.0 to -13.8 ps, its hold step FF hold from -27.2 to -0.1 ps, and its setup step setup from
   -113.9 to -19.9 ps (new nets estimated), but its incremental route levelled off at 21,579
