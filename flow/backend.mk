@@ -8,10 +8,10 @@ PYTHON  ?= python3
 # Each corner is repaired in a session of its own: setup at the slow corner with the tree,
 # then hold at the fast corner.
 cts: stitch
-	CTS_STEP=tree scripts/stage.sh cts_tree $(FLOW_DIR)/cts_tree.odb flow/cts.tcl $(PLACE_SETUP) \
-	    $(STAMPS)/stitched.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
-	CTS_STEP=hold scripts/stage.sh cts $(FLOW_DIR)/cts.odb flow/cts.tcl $(PLACE_SETUP) \
-	    $(STAMPS)/cts_tree.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
+	CTS_STEP=tree scripts/stage.sh cts_tree $(FLOW_DIR)/cts_tree.odb flow/cts.tcl flow/clock_cells.tcl \
+	    $(PLACE_SETUP) $(STAMPS)/stitched.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
+	CTS_STEP=hold scripts/stage.sh cts $(FLOW_DIR)/cts.odb flow/cts.tcl flow/clock_cells.tcl \
+	    $(PLACE_SETUP) $(STAMPS)/cts_tree.sha256 -- $(RUN_OPENROAD) flow/cts.tcl
 
 # Clock arrivals of gated, ungated and port registers on the tree stage's database
 CLOCK_DB ?= $(FLOW_DIR)/cts.odb
@@ -25,18 +25,21 @@ clock-arrivals:
 
 route: cts
 	ROUTE_STEP=global scripts/stage.sh global_route $(FLOW_DIR)/global_route.odb flow/route.tcl flow/route_layers.tcl \
-	    $(PLACE_SETUP) $(STAMPS)/cts.sha256 -- $(RUN_OPENROAD) flow/route.tcl
+	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/cts.sha256 -- $(RUN_OPENROAD) flow/route.tcl
 	ROUTE_STEP=detail scripts/stage.sh route $(FLOW_DIR)/route.odb flow/route.tcl flow/route_layers.tcl \
-	    $(PLACE_SETUP) $(STAMPS)/global_route.sha256 -- $(RUN_OPENROAD) flow/route.tcl
+	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/global_route.sha256 -- $(RUN_OPENROAD) flow/route.tcl
 
 # The macros' clocks trimmed at the slow corner first, then hold at the fast corner, then setup,
 # slew and capacitance at the slow corner, which routes what the steps before it changed
 eco: route
-	ECO_STEP=clock scripts/stage.sh eco_clock $(FLOW_DIR)/eco_clock.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	ECO_STEP=clock scripts/stage.sh eco_clock $(FLOW_DIR)/eco_clock.odb flow/eco.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl flow/port_registers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/route.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
-	ECO_STEP=hold scripts/stage.sh eco_hold $(FLOW_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	ECO_STEP=hold scripts/stage.sh eco_hold $(FLOW_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl flow/port_registers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco_clock.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
-	ECO_STEP=setup scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	ECO_STEP=setup scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl flow/port_registers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco_hold.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
 
 finish: eco

@@ -5,6 +5,7 @@
 # then chased 150 ps misses that do not exist.
 
 source flow/common.tcl
+source flow/clock_cells.tcl
 if {[info exists ::env(FLOW_DIR)]} {
     set flow_dir $::env(FLOW_DIR)
     file mkdir $flow_dir/reports $flow_dir/pictures
@@ -344,7 +345,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >>
 
 # Setup repair
 set cells_before [llength [$block getInsts]]
-repair_setup 1
+with_clock_cells_fixed { repair_setup 1 }
 set cells_after_setup [llength [$block getInsts]]
 
 detailed_placement

@@ -10,6 +10,7 @@
 # steps leave their unrouted nets to the setup step, so the ECO routes once.
 
 source flow/common.tcl
+source flow/clock_cells.tcl
 if {[info exists ::env(FLOW_DIR)]} {
     set flow_dir $::env(FLOW_DIR)
     file mkdir $flow_dir/reports $flow_dir/pictures
@@ -376,11 +377,11 @@ if {$step eq "clock"} {
     repair_hold 5.0 1.0
 } else {
     if {$electrical > 0} {
-        repair_electrical
+        with_clock_cells_fixed { repair_electrical }
         split_slow_nets
     }
     if {$wns < 0} {
-        repair_setup 1
+        with_clock_cells_fixed { repair_setup 1 }
     }
     # Hold at the slow corner: the gated registers are clocked later there than at the fast
     # one, so some port inputs miss hold only here (run r11).

@@ -4,6 +4,7 @@
 # repaired at the fast corner in sessions of their own, before this stage and in the ECO after it.
 
 source flow/common.tcl
+source flow/clock_cells.tcl
 if {[info exists ::env(FLOW_DIR)]} {
     set flow_dir $::env(FLOW_DIR)
     file mkdir $flow_dir/reports $flow_dir/pictures
@@ -36,14 +37,14 @@ if {$step eq "global"} {
 
     # Repair on global-route parasitics
     # Each repair moves cells, so the moved nets are routed again before the next estimate.
-    repair_electrical
+    with_clock_cells_fixed { repair_electrical }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
 
     # Setup repair
-    repair_setup 1
+    with_clock_cells_fixed { repair_setup 1 }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
