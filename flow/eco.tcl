@@ -639,7 +639,7 @@ if {$step eq "hold"} {
 # halving them (run r11). Each of the first three still checks every window, 9 to 24 minutes
 # on eight threads (run r12). The cap bounds the stage's time; the router stops earlier once
 # no marker is left. The incremental route levelled off from iteration 3 on run r18 and from
-# iteration 6 on r14's trial, so the cap is six, and a marker round and the full reroute follow.
+# iteration 6 on r14's trial, so the cap is six, and one marker round follows.
 set eco_iterations 6
 # The router needs about 30 GB here on eight threads as on fourteen (run r12), so nothing
 # large may run beside it.
@@ -752,25 +752,12 @@ for {set round 1} {$violations > 0 && $round <= $marker_rounds} {incr round} {
     if {$violations >= $before_round} break
 }
 
-# Last resort: every signal net rerouted
-# Should markers still be left, every signal net loses its wires and the router routes them all
-# from their guides, as the route stage does, to its cap; clock and supply nets keep theirs.
-# The placement stays the ECO's, and the route stage's router ended clean after iteration 13
-# on the same placement (run r18). Wires of paths that the ECO did not touch move, so the
-# figures below are on a new extraction.
-set full_iterations 20
-set rerouted 0
-if {$violations > 0} {
-    set signal_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-        lappend signal_nets $net
-    }
-    unwire $signal_nets
-    set rerouted [llength $signal_nets]
-    utl::warn FLW 118 "$violations markers left after the marker rounds: all $rerouted signal nets lose their wires and are routed again"
-    set violations [route_with_restarts $full_iterations "every signal net"]
-}
+# No full reroute
+# On run r19 a full reroute of every signal net from its guides, after the marker round, went
+# from 103,911 markers to 2,555 in six iterations and then no lower than 2,225 in iterations 10
+# to 20, the count that the capped route and the marker round had reached (2,217 and 2,224).
+# It took 55 minutes and moved the wires of paths that the ECO had not touched (setup -25.8 ps
+# before it, -50.3 ps on the extraction after it), so the markers left stand as they are.
 set_thread_count $thread_count
 
 utl::teeStringBegin
@@ -795,7 +782,7 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
 }
-write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps, hold WNS %7.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  nets rerouted in full %d  SLVT %.1f%% of %d  %d s  (extracted)" \
+write_figures [list $before [format "%-8s setup WNS %7.1f TNS %9.1f ps, hold WNS %7.1f ps (slow)  electrical %d  DRC %d  antenna nets %d  changed cells %d  SLVT %.1f%% of %d  %d s  (extracted)" \
     $output [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}] [electrical_violations] $violations $antenna_nets $changed $rerouted \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [electrical_violations] $violations $antenna_nets $changed \
     [expr {100.0 * $slvt / $cells}] $cells [expr {[clock seconds] - $start_time}]]]

@@ -118,9 +118,53 @@ worst port register lies 36.5 ps after the mean (45 ps target), and none was
 moved. The hold step took FF hold from -24.0 to -4.1 ps with 1,743 changed
 cells, on estimated new nets.
 
-Not run
--------
+ECO setup step
+--------------
 
-No ECO setup step, finishing, GDS or sign-off ran on r19 in this record. Its
-databases are in the build cache with their stamps, so ``make eco`` starts
-from the setup step, with the ECO's route of commit c4f8608.
+The setup step ran on the hold step's database (commit c4f8608's route, in the
+next session):
+
+.. code-block:: text
+
+    setup before: WNS -94.2 TNS -2678.1 ps (extracted, new nets estimated), 410 electrical, 0 DRC markers from the route stage
+    [INFO FLW-0087] 0 nets with slew misses split by 0 buffers
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO FLW-0081] 739 cells new, resized or moved, 567 of them swapped in place; 340 nets lose their wires
+    [INFO FLW-0114] 2217 markers left after the capped route: round 1 of 1 unwires the 1131 signal nets that they name
+    [INFO FLW-0116] marker round 1: 2217 markers before, 2224 after
+    [WARNING FLW-0118] 2224 markers left after the marker rounds: all 141401 signal nets lose their wires and are routed again
+    eco      setup WNS   -50.3 TNS    -552.5 ps, hold WNS     1.7 ps (slow)  electrical 58  DRC 2225  antenna nets 0  changed cells 739  nets rerouted in full 141401  SLVT 1.6% of 139968  7443 s  (extracted)
+
+The repair took the estimated setup from -87.0 ps to -48.1 ps and then
+stopped after 960 passes with thread 5's head gate enable still its worst
+endpoint, as it had been for most of them. The incremental route restarted three times on DRT-1231 (pins of
+three flops without an access point, each with 54 to 67 neighbouring nets
+unwired) and then levelled off at 2,217 markers after six iterations (r18:
+21,579). The marker round and the full reroute of every signal net from its
+guides both ended at the same count, 2,224 and 2,225: the full reroute went
+from 103,911 markers to 2,555 in six iterations, and then no lower than 2,225
+in iterations 10 to 20. That the count does not depend on how the nets are
+ripped up points at the placement the ECO left, not at the routing order, but
+the cause was not settled. In the last report 1,195 markers lie on M2 and 678
+on M3 (742 shorts, 602 end-of-line keep-outs, 365 spacing, 337 corner
+spacing), spread over the whole die. They gather near the changed cells: 55%
+lie within 1 um of one of the 2,491 cells that the three steps added, resized
+or moved, and 12% of those cells have a marker on their own footprint, with or
+without a signal cell abutting them (17% and 9%). The ECO added one master
+that the route stage did not use (DLLx2).
+
+Before the full reroute the in-session report put setup at -25.8 ps (head gate
+enable, new nets estimated); on the extraction after it, with every wire laid
+anew, setup is -50.3 ps, as in r11, where a full reroute also lost what the
+repair had gained.
+
+The extracted path that led before the ECO (and the enable that stopped its
+repair) showed the cause of DR-28's misses on this run: thread 5's head gate
+took its clock at 295.8 ps, through a branch whose five tree buffers, the clock
+mux and the port buffer the tree stage's setup repair had swapped to SLVT,
+while the gate clone that launches the enable path took its clock at
+392.7 ps on an LVT branch. Run r20 keeps the tree's masters through every
+repair.
+
+No finishing, GDS or sign-off ran on r19: its final layout would carry the
+2,225 markers.

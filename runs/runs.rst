@@ -27,7 +27,10 @@ route of its placement alone. Run r18's setup figures are on the extraction of
 its routed layout before the ECO, its hold figure the tree stage's at FF after
 its repair, and its cells the tree stage's. Run r19's setup figures are on the
 extraction of its routed layout before the ECO (global route: -11.9 ps, -40.0 ps
-TNS), its hold figure and cells the tree stage's after its repair.
+TNS), its hold figure and cells the tree stage's after its repair. Its ECO row
+has setup on the extraction after the ECO's full reroute, the hold step's FF
+figure (new nets estimated), the router's markers at the end, and area and
+cells after the ECO.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -57,6 +60,7 @@ r17   second relief screen over    cts tree     -20.2    -2,147.0  n/a    0     
 r18   port budgets referenced      detail route -113.9   -2,046.1  +4.9   0         0      n/a        142,621
       after the wire estimate
 r19   r0 buffer loads while empty  detail route -94.2    -4,100.1  +4.8   0         0      n/a        142,829
+r19   ECO: clock, hold, setup      ECO route    -50.3    -552.5    -4.1   n/a       2,225  19,499     145,043
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
