@@ -147,10 +147,12 @@ in iterations 10 to 20. That the count does not depend on how the nets are
 ripped up points at the placement the ECO left, not at the routing order, but
 the cause was not settled. In the last report 1,195 markers lie on M2 and 678
 on M3 (742 shorts, 602 end-of-line keep-outs, 365 spacing, 337 corner
-spacing), spread over the whole die. They gather near the changed cells: 55%
-lie within 1 um of one of the 2,491 cells that the three steps added, resized
-or moved, and 12% of those cells have a marker on their own footprint, with or
-without a signal cell abutting them (17% and 9%). The ECO added one master
+spacing), spread over the whole die, and each is listed several times. They
+sit on the changed cells' nets: 1,122 of the 1,224 distinct markers (92%)
+touch one of the 5,107 nets of the 2,491 cells that the three steps added,
+resized or moved (507 touch a net of the hold step's 1,743 buffers, 569 one of
+the setup step's 739 cells), and 12% of those cells have a marker on their own
+footprint (14% of the new hold buffers, 5% of the cells swapped in place). The ECO added one master
 that the route stage did not use (DLLx2).
 
 Before the full reroute the in-session report put setup at -25.8 ps (head gate
