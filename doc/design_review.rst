@@ -448,8 +448,19 @@ against run r14's databases (``runs/r14_relief.rst``).
        thread 5's head gate clones at -63.7 ps after the tree, the worst
        endpoints of the run; setup repair at global route brought them
        back (worst there: the front gate at -4.6 ps). The grant is still in
-       both enables.
-     - setup by gate enable at SS (r14 record); setup at SS in the sign-off
+       both enables. On r19's extraction thread 5's head gate missed by
+       59.0 ps, and the ECO's repair stopped on it at -48.1 ps; the cause
+       was the tree, not the enable's logic: the tree stage's setup repair
+       had swapped one branch of the clock tree to SLVT, so the gate took
+       its clock 97 ps before the clone that launches its enable path.
+       With the tree's masters restored after every repair (run r20) the
+       worst gate enable on the extraction is a front gate clone's at
+       -22.4 ps, below the FPU read path, the macros' write data and the
+       branch port. Data enables in
+       place of the head gate were tried in synthesis and took the starting
+       utilization from 51.98% to 52.72%, over the outline's 52.5%.
+     - setup by gate enable at SS (r14, r19 and r20 records); setup at SS
+       in the sign-off
    * - DR-29
      - The starting utilization margin is about 38 um2 (52.44% against
        52.5%), and the area figures of the port-register commits do not

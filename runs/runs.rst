@@ -30,7 +30,9 @@ extraction of its routed layout before the ECO (global route: -11.9 ps, -40.0 ps
 TNS), its hold figure and cells the tree stage's after its repair. Its ECO row
 has setup on the extraction after the ECO's full reroute, the hold step's FF
 figure (new nets estimated), the router's markers at the end, and area and
-cells after the ECO.
+cells after the ECO. Run r20's setup figures are on the extraction of its routed layout
+before the ECO (global route: -4.9 ps, -38.8 ps TNS), its hold figure and
+cells the tree stage's after its repair.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -61,6 +63,7 @@ r18   port budgets referenced      detail route -113.9   -2,046.1  +4.9   0     
       after the wire estimate
 r19   r0 buffer loads while empty  detail route -94.2    -4,100.1  +4.8   0         0      n/a        142,829
 r19   ECO: clock, hold, setup      ECO route    -50.3    -552.5    -4.1   n/a       2,225  19,499     145,043
+r20   clock masters kept           detail route -87.9    -10,739.8 +4.8   0         0      n/a        142,591
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -69,4 +72,5 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r9_edge_columns`, :doc:`r10_routed`, :doc:`r11_first_pass`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
 :doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
-:doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`.
+:doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`,
+:doc:`r20_clock_masters`.

@@ -32,16 +32,21 @@ in runs/runs.rst). Where they stand:
   port and reaches global route at -11.9 ps with -40.0 ps of TNS (r18: -1,435.6 ps); it
   routed with no marker after iteration 13, and its extraction misses by -94.2 ps (-4.1 ns
   TNS), led again by thread 0's read data into the FPU stage, which crosses the band to the
-  FPU pins, then the head gate enable of DR-28 and the macros' write data. The ECO's clock and
-  hold steps ran on r19 (worst macro write slack -9.4 ps, FF hold -4.1 ps, new nets
-  estimated); its setup step and route have not.
-- The ECO. On r18's routed database its clock step took the macros' worst write slack from
-  -59.0 to -13.8 ps, its hold step FF hold from -27.2 to -0.1 ps, and its setup step setup from
-  -113.9 to -19.9 ps (new nets estimated), but its incremental route levelled off at 21,579
-  markers from iteration 3, spread over the whole die, as r14's trial had at 12,554, and the
-  marker round after it stopped on a pin without access point, so r18 has no final layout. The
-  ECO now ends, if markers are still left after one marker round, by routing every signal net
-  again from its guides; that step has not run yet.
+  FPU pins, then the head gate enable of DR-28 and the macros' write data. The head gate's miss
+  came from the tree: the tree stage's setup repair had swapped one branch of clock buffers to
+  SLVT, so the gate took its clock 97 ps before the clone that launches its enable path. Run r20
+  (runs/r20_clock_masters.rst) swaps every clock cell back to the tree's master after each
+  repair: -16.0 ps after the tree (r19: -39.5 ps), -4.9 ps at global route, no router marker
+  after iteration 12, and -87.9 ps on the extraction, led by the FPU stage's operands (the read
+  route selects fan out to every read bit), with the gate enables at -22.4 ps at worst.
+- The ECO. On r18 its incremental route levelled off at 21,579 markers and the marker round
+  stopped on a pin without access point. On r19 its clock and hold steps took the macros' worst
+  write slack to -9.4 ps and FF hold to -4.1 ps, and its setup step took setup from -87.0 to
+  -48.1 ps (new nets estimated) before it stopped on the head gate. Its route levelled off at
+  2,217 markers, and a marker round and a full reroute of every signal net both ended at the
+  same count (2,225), 92% of them on nets of the cells that the ECO changed; the full reroute
+  also moved setup to -50.3 ps on the extraction. The cause is not settled, so r19 has no
+  final layout, and the ECO no longer ends with a full reroute.
 - The sign-off's port audits take about four hours for both modes side by side (sdc passed on
   r14's routed layout, 14,321 s); a full sign-off needs a final layout of the current RTL.
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
@@ -49,8 +54,8 @@ measured and by which run and commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables); r15 on global-route estimates: WNS -14.0 ps, TNS -79.9 ps; the ECO's clock step on r14's routed extraction took the macros' worst write slack from -85.0 to -6.9 ps (new nets estimated); routed extraction before the ECO: r18 -113.9 ps, TNS -2,046 ps; r19 -94.2 ps, TNS -4,100 ps (global route -11.9 ps) | r11 (916507a), r14 (2d9986e), r15 (910625a), r18 (8269a71), r19 (e9772b9) |
-| hold at FF | 8 ps uncertainty | sign-off of the final layout: WNS -35.6 ps on 5,391 endpoints in func mode and -54.3 ps on 5,378 in shift mode; r14 after the tree stage's repair, shift paths included: WNS -36.5 ps, TNS -6.0 ns, on the message port and operand data registers (r13: -58.6 ps, -7.4 ns); the ECO's hold step on r14's routed extraction, 3,486 buffers: -34.5 ps to -15.3 ps (new nets estimated) | r11 (916507a), r14 (2d9986e) |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of the final layout: WNS -85.3 ps, TNS -2,934 ps on 337 endpoints, led by the GRF macros' write data; r14 on global-route estimates: WNS -9.7 ps, TNS -110 ps, led by the r0 buffer's data behind its load enable (r13: -71.9 ps, led by the instruction buffers' gate enables); r15 on global-route estimates: WNS -14.0 ps, TNS -79.9 ps; the ECO's clock step on r14's routed extraction took the macros' worst write slack from -85.0 to -6.9 ps (new nets estimated); routed extraction before the ECO: r18 -113.9 ps, TNS -2,046 ps; r19 -94.2 ps, TNS -4,100 ps (global route -11.9 ps); r20 -87.9 ps, TNS -10,740 ps (global route -4.9 ps); r19 after its ECO: -50.3 ps, TNS -553 ps, on a layout with 2,225 router markers | r11 (916507a), r14 (2d9986e), r15 (910625a), r18 (8269a71), r19 (e9772b9, ECO on c4f8608), r20 (f62f213) |
+| hold at FF | 8 ps uncertainty | sign-off of the final layout: WNS -35.6 ps on 5,391 endpoints in func mode and -54.3 ps on 5,378 in shift mode; r14 after the tree stage's repair, shift paths included: WNS -36.5 ps, TNS -6.0 ns, on the message port and operand data registers (r13: -58.6 ps, -7.4 ns); the ECO's hold step on r14's routed extraction, 3,486 buffers: -34.5 ps to -15.3 ps (new nets estimated); on r19's, 1,743 cells: -24.0 ps to -4.1 ps (new nets estimated) | r11 (916507a), r14 (2d9986e), r19 (e9772b9) |
 | port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
@@ -63,7 +68,7 @@ measured and by which run and commit.
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
-| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it; r15: 12,069 markers after the router's iteration 5 (r14: 197), in x = 80 to 120 um where the east banks' read select logic was piled, and the route stage stopped; r18: no marker after the router's iteration 13, and on that layout before the ECO the sign-off's routing, drc (132 windows) and lvs checks passed their own items; r18's ECO route stalled at 21,579 markers | r11 (916507a), r13 (36b9536), r14 (2d9986e), r15 (910625a), r18 (8269a71) |
+| routing | no DRC marker | 7,550 markers left by the router after the ECO, almost all in x = 100 to 179 um, y = 60 to 199 um where the east-edge nets climb over the east column; the kit's deck finds 403 markers on ten back-end rules in the same place; r13 left 11,745 after the route stage's iteration 4; r14, with the relief screen and the port registers on the ungated clock: no marker after the router's iteration 12 (917 after iteration 4), no antenna violation; the kit's deck has not run on it; r15: 12,069 markers after the router's iteration 5 (r14: 197), in x = 80 to 120 um where the east banks' read select logic was piled, and the route stage stopped; r18: no marker after the router's iteration 13, and on that layout before the ECO the sign-off's routing, drc (132 windows) and lvs checks passed their own items; r18's ECO route stalled at 21,579 markers; r19 and r20 routed with no marker after iterations 13 and 12; r19's ECO route levelled off at 2,217 markers, and a full reroute after it at 2,225 | r11 (916507a), r13 (36b9536), r14 (2d9986e), r15 (910625a), r18 (8269a71), r19 (e9772b9), r20 (f62f213) |
 | grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% on the final database | r11 (916507a) |
 | static IR drop | at most 2.5% per rail | 0.44% on VDD and 0.45% on VSS at 119 mW of workload power (sign-off, ideal supplies on the rails' M7 pins) | r11 (916507a) |
 | placed cells | about 50,000 in the requirements, an estimate; 130,000 to 140,000 in the plan corrected after run r1 (doc/plan.rst, Size estimate) | 135,733 on the final database (127,878 after placement), within the corrected plan; r14: 133,702 after placement, 144,461 after the tree and its hold buffers | r11 (916507a), r14 (2d9986e) |
