@@ -19,9 +19,12 @@ export ASAP7_USE_VT = LVT
 
 # Synthesis for delay
 # The stock adder map gives ripple FAx1 chains, and yosys's own abc pass only delays the
-# liberty mapping, so both are off and ABC maps the whole design against the clock period.
-# ABC's area script still maps for delay (map -D), and takes 5 minutes here where the speed
-# script's five rounds took 14 on the same netlist.
+# liberty mapping, so both are off and ABC maps the whole design at once. ABC's area script
+# takes 5 minutes here where the speed script's five rounds took 14 on the same netlist. It maps
+# for delay (map -B 0.9) and has no {D} for the clock period below, so its area recovery is
+# bounded by the whole design's slowest path: an RTL change that shortens that path costs area
+# far from the change (a data enable on the head registers, 51.98% to 52.72% starting
+# utilization; the GRF route selects decoded before their registers, to 53.02%).
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 1
