@@ -369,7 +369,17 @@ r11 as its reason.
        third of their cells moved out) and reached global route with setup
        nearly met, so few repair buffers went back in; its router ended
        with no marker after iteration 12. The deck's DRC and LVS have not
-       run on an r14 GDS, so the case stays open until they do.
+       run on an r14 GDS, so the case stays open until they do. The bus's
+       timing is open too: in r18 to r20 thread 0's operands into the FPU
+       stage lead setup on the extraction (-87.9 ps in r20), mostly in the
+       fan-out of each bank's 3-bit route register through its decoder to
+       every read bit (about 430 ps from the flop to the data gate in
+       r19). Decoding the route before one-hot select registers, one per
+       destination, macro and 32-bit slice (480 flops, kept apart by a
+       keep attribute), passed the bench, coverage and mutants but
+       started the outline at 53.02%, over 52.5%, because ABC's area
+       recovery then met a shorter slowest path (flow/config.mk); it is
+       not in the design.
 
      - router markers by tile at each iteration (r13 against r11); routing,
        drc and lvs in the sign-off
