@@ -83,3 +83,53 @@ the queues' read selects follow (DR-26, which the ECO's clock step trims).
 Setup TNS grew from -4.1 to -10.7 ns: 217 operand sequencer endpoints, all
 from thread 5's head registers (launched at 556.8 ps, behind the gate
 clones), miss by up to 37.8 ps, where r19 had them above -15.8 ps.
+
+ECO
+---
+
+The ECO's three steps ran on r20's routed database with the route of commit
+24e7ebc (no full reroute at the end):
+
+.. code-block:: text
+
+    eco_clock setup WNS   -87.9 TNS   -9642.9 ps (slow, estimated)  changed cells 9  nets unrouted 18  481 s
+    eco_hold  hold before: WNS -19.3 TNS -1222.5 ps (extracted, new nets estimated), 174 electrical
+    eco_hold hold WNS     4.5 TNS       0.0 ps (fast, estimated)  changed cells 1623  nets unrouted 3220  299 s
+    eco       [INFO RSZ-0094] Found 561 endpoints with setup violations.
+    eco       [INFO FLW-0125] 9 of 2536 clock cells swapped back to their masters
+    eco       [INFO FLW-0081] 490 cells new, resized or moved, 156 of them swapped in place; 669 nets lose their wires
+
+The clock step trimmed the macros' clocks to 365.9 to 438.0 ps (worst write
+slack left -19.9 ps, thread 0's even macro), and the port registers lay
+within 19.3 ps of the mean, so none moved. The hold step took FF hold from
+-19.3 to +4.5 ps with 1,623 cells. The setup repair's passes reached
+-23.6 ps (CRPR off, the tree stage's 30 ps allowance in its margin), with
+thread 5's head gate enable again the worst endpoint, and its closing row
+read -61.3 ps; it had swapped 9 clock cells, which went back to their
+masters. Its route restarted five times on DRT-1231 in 40 minutes (SE, SI and
+D pins of registers beside changed cells) and was stopped there, so that the
+router's session question below could be tried with the memory it needs.
+
+The ECO's router sessions
+-------------------------
+
+The markers that r19's ECO left sit on the nets of the cells it changed, and
+its router keeps stopping on pins without an access point next to them. One
+possible cause is pin access data that the ECO's own session keeps from its
+global route while the ECO adds and moves cells. To test that, r19's ECO
+database was routed in a new OpenROAD session (14 threads, the database's
+own guides, the same layer settings). It stopped in iteration 0 with
+DRT-1231 on the SE pin of ``u_issue.g_thread[5].u_ibuf.back_raw[49]``, a
+register in the core's top row that no ECO step changed, between two other
+unchanged registers. So the lost access points are in the layout that the
+ECO leaves, not in its session; the SE pin of SDFHx1 has an M2 segment of its
+own, and every pin named by DRT-1231 in r19's and r20's ECO routes is an SE,
+SI or D pin of a scan register. Why the route stage reaches those pins and
+the ECO's layout does not was not settled.
+
+Not run
+-------
+
+The ECO's route on r20 did not finish, so r20 has no final layout; no
+finishing, GDS or sign-off ran. The build cache holds r20's databases through
+the ECO's hold step.
