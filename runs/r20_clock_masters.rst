@@ -115,17 +115,27 @@ The ECO's router sessions
 
 The markers that r19's ECO left sit on the nets of the cells it changed, and
 its router keeps stopping on pins without an access point next to them. One
-possible cause is pin access data that the ECO's own session keeps from its
-global route while the ECO adds and moves cells. To test that, r19's ECO
-database was routed in a new OpenROAD session (14 threads, the database's
-own guides, the same layer settings). It stopped in iteration 0 with
-DRT-1231 on the SE pin of ``u_issue.g_thread[5].u_ibuf.back_raw[49]``, a
-register in the core's top row that no ECO step changed, between two other
-unchanged registers. So the lost access points are in the layout that the
-ECO leaves, not in its session; the SE pin of SDFHx1 has an M2 segment of its
-own, and every pin named by DRT-1231 in r19's and r20's ECO routes is an SE,
-SI or D pin of a scan register. Why the route stage reaches those pins and
-the ECO's layout does not was not settled.
+possible cause was pin access data that the ECO's session keeps from its
+global route while the ECO adds and moves cells. Two trials, each a new
+OpenROAD session on 14 threads with the database's own guides and the same
+layer settings:
+
+========================================= ==================================================
+Database                                  First detailed-route iteration
+========================================= ==================================================
+r19 after its ECO (2,225 markers)         DRT-1231 on the SE pin of
+                                          ``u_issue.g_thread[5].u_ibuf.back_raw[49]``
+r20 after its route stage (no marker)     DRT-1231 on the SE pins of the FPU queue's
+                                          ``g_entry[4].data_q[98]`` and ``data_q[245]``
+========================================= ==================================================
+
+Neither register was changed by an ECO step. The clean route-stage layout
+stops the same way, on the same two pins that stopped r20's ECO route first,
+so DRT-1231 comes from running the router again over a routed layout, not
+from the cells that the ECO changed, and not from the ECO's session. Every
+pin named by DRT-1231 in these runs is an SE, SI or D pin of a scan register,
+and the SE pin of SDFHx1 has an M2 segment of its own. The markers that stay
+on the changed cells' nets were not explained by these trials.
 
 Not run
 -------

@@ -49,9 +49,10 @@ in runs/runs.rst). Where they stand:
   final layout, and the ECO no longer ends with a full reroute. On r20 the clock and hold steps
   ran (macros' worst write slack -19.9 ps, FF hold +4.5 ps with 1,623 cells, new nets
   estimated) and the setup step's repair again stopped on thread 5's head gate; its route
-  restarted five times on pins without access point in 40 minutes and was stopped. Routed in a
-  session of its own, r19's ECO layout stops the same way, on a scan register's SE pin that no
-  ECO step touched, so the lost pin access lies in the layout the ECO leaves.
+  restarted five times on pins without access point in 40 minutes and was stopped. Routed again
+  in a session of its own, r20's clean route-stage layout stops the same way in the router's
+  first iteration, on the same two SE pins that stopped r20's ECO route first, so those stops
+  come from routing over a routed layout, not from the ECO's cells.
 - The sign-off's port audits take about four hours for both modes side by side (sdc passed on
   r14's routed layout, 14,321 s); a full sign-off needs a final layout of the current RTL.
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
