@@ -11,7 +11,7 @@ All ports are sampled and driven by registers inside the block on the rising
 edge of ``clk`` (the AXI4-Lite port on ``axi_clk``). A transfer on a valid/ready
 port takes place at a rising edge where both are high. Thread numbers run from
 0 to ``NUM_THREADS`` - 1, with ``NUM_THREADS`` = 6 in this build. A thread
-number of ``NUM_THREADS`` or more at any input is not allowed.
+number of ``NUM_THREADS`` or more is not allowed at a transfer.
 
 Parameters
 ----------
@@ -158,8 +158,8 @@ Instruction formats
 A fetch word is 128 bits. If bit 0 is 0 the word holds one full instruction.
 If bit 0 is 1 it holds two compact instructions: the first in bits 63:0 and
 the second in bits 127:64. Bit 64 is 1 when the second compact instruction is
-present, and 0 when the upper half is empty padding. The first instruction of
-a compact word is executed before the second.
+present, and 0 when the upper half is empty padding, whose other bits are
+ignored. The first instruction of a compact word is executed before the second.
 
 Common header
 ~~~~~~~~~~~~~
@@ -299,17 +299,19 @@ dispatch transfer to an idle slot. ``dispatch_idle`` shows the idle slots, and
 a slot's bit falls at the edge that completes its dispatch, so the next cycle
 already shows it busy. The dispatch payload is written to r0 of the thread.
 The thread then fetches and issues its instructions in order, and its first
-instruction is not issued before the r0 write is done.
+instruction is not issued before the r0 write is done. A dispatch writes only
+r0. The GRF keeps its contents through the end of a thread and a core reset,
+and a write in flight at a core reset lands whole or not at all.
 
 A dispatch to a slot that is not idle is taken (``dispatch_ready`` does not
 depend on the slot) and dropped, and it sets the slot's error bit. The front
 end must dispatch only to slots that ``dispatch_idle`` showed idle in the
 cycle of the transfer, and must not dispatch twice to one slot in two
-consecutive cycles. ``dispatch_ready`` is low while an earlier payload still
-waits for its r0 write.
+consecutive cycles. ``dispatch_ready`` is low from the edge that takes a
+dispatch to an idle slot until its r0 write is done.
 
 A thread issues nothing after the grant of its end-of-thread send. It ends
-when that send has issued and all of its results, message responses and
+when that send has read its payload and all of its results, message responses and
 outstanding fetch words have returned and been written or discarded. Its idle
 bit then rises, and the slot can be dispatched again in the next cycle. Fetch
 words in the buffer behind the end-of-thread send, and words that return
@@ -320,9 +322,11 @@ Fetch
 
 Each thread has an instruction buffer of two fetch words. The block requests
 the next fetch word of a thread on the ``fetch_req_`` port when the thread has
-room for it, counting the requests whose words have not returned. It never
-requests for an idle thread, for a thread that is ending, or for a thread whose
-branch waits at the branch port. Requests of different threads are served in
+room for it, counting the requests whose words will enter the buffer (answers
+that will be discarded after a branch do not count). It never requests for an
+idle thread, for a thread that is ending, for a thread whose branch waits at
+the branch port, or for a thread whose buffer holds a branch, an end-of-thread
+send or an illegal instruction. Requests of different threads are served in
 rotating order. ``fetch_req_valid`` stays high with the same thread until
 ``fetch_req_ready`` takes it.
 
@@ -482,10 +486,10 @@ Bits    Field        Meaning
 
 For compact instructions the dst field has subreg 0 and hstride code 1, and the
 region fields have subreg 0, vstride code exec + 1, width code exec and
-hstride code 1.
+hstride code 1. An unused slot has code 0 and a zero region field.
 
 After reset the control words and the send sideband outputs are zero until the
-first beat. The payloads ``op_data``, ``send_data``, ``branch_inst``,
+first beat, and then hold the values of the last beat while their valid is low. The payloads ``op_data``, ``send_data``, ``branch_inst``,
 ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are not defined while
 their valid output is low, and can be unknown in simulation from reset until
 their first transfer.
@@ -545,7 +549,9 @@ response length keeps the range of the payload length.
   bytes whose enables are low. A beat with no enable set writes nothing but
   still counts (a ``last`` beat frees its entry or token).
 
-Beats returned while the block is in reset are dropped.
+The beats of one result or response may come in any register order, and the
+responses of different sends may interleave. Beats returned while the block is
+in reset are dropped.
 
 Where requests meet
 -------------------
@@ -609,7 +615,8 @@ core reset refuses (see AXI4-Lite behaviour). Every other access returns OKAY.
 Address    Name         Type  Reset         Fields
 ========== ============ ===== ============= ===================================
 0x000      ID           RO    0x5443_5506   31:8 constant 0x544355, 7:0 ``NUM_THREADS``
-0x004      POLICY       RW    0x0000_0000   0: 0 oldest first, 1 round robin
+0x004      POLICY       RW    0x0000_0000   0: 0 oldest first, 1 round robin;
+                                            bits 31:1 read as zero
 0x008      HALT         RW    0x0000_0000   one bit per thread: 1 stops issue
 0x00C      ERROR        W1C   0x0000_0000   one bit per thread: illegal
                                             instruction or bad dispatch
@@ -618,8 +625,8 @@ Address    Name         Type  Reset         Fields
 ========== ============ ===== ============= ===================================
 
 STATUS[t] has these bits: 0 idle, 1 active (dispatched and not ended), 2
-halted (HALT bit set and no operand read in progress, so an idle slot with
-its HALT bit set reads as halted), 3 drained (no result, response,
+halted (HALT bit set and no operand read of the thread in the cycle that ends
+at the capture edge, so an idle slot with its HALT bit set reads as halted), 3 drained (no result, response,
 queued write or fetch word outstanding), 4 error. STATUS exists for
 t < ``NUM_THREADS``, and the addresses above it are unmapped. Bits of HALT and
 ERROR above ``NUM_THREADS`` read as zero.
@@ -665,7 +672,8 @@ register while they are in reset changes nothing and is answered SLVERR. When
 ``rst_n`` stays low for at least two ``clk`` cycles, these are exactly the
 writes taken at the last two ``axi_clk`` edges before the ready outputs fall,
 and every earlier write lands before the registers reset. A read returns the
-register values at its capture edge.
+register values of the cycle that ends at its capture edge, so a write that
+lands at that edge is not seen.
 
 Clocking
 --------
@@ -677,7 +685,8 @@ clock. The block registers the pin and lets the following ``clk`` edge through
 as an ``axi_clk`` edge, which is the EU's next 425 MHz edge, so ``axi_clk``
 rises together with the EU's clock. A guard never passes two edges in a row, so
 a pin stuck high gives ``axi_clk`` at half the core rate, and a pin stuck low
-stops ``axi_clk``.
+stops ``axi_clk``. The EU's 425 MHz clock may stop only while no AXI transfer
+or response is outstanding and the master starts none.
 
 In test mode ``scan_clk`` clocks every register, and ``scan_en`` enables every
 clock gate.
