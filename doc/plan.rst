@@ -191,8 +191,8 @@ in cycle 6, and the pipe is held for three cycles. The workload therefore
 picks a mixed pair for beat 0.
 
 An instruction that reads at most four registers meets the limit of seven
-cycles without contention. Wider instructions are a stated limitation. The
-worst FPU or EM case reads five registers in five cycles, for example
+cycles without contention. Wider instructions miss it, although the
+requirement makes no exception for them. The worst FPU or EM case reads five registers in five cycles, for example
 src0 = r2, src1 = r4 and r5, src2 = r7 and r8, which pairs r2 with r4 and r5
 with r7 and puts the last beat at the port in cycle 8. A send of n payload
 registers has its last beat at the port in cycle n + 3, which is 11 for the

@@ -482,7 +482,6 @@ module tcu_tb;
   typedef struct {
     int pipe;
     int kind;
-    bit figure;
     int expected;
   } latency_case_t;
 
@@ -560,16 +559,16 @@ module tcu_tb;
     // compact SIMD8 cases on both pipes: one, two and three sources over both banks
     for (int p = 0; p < 2; p++)
       for (int kind = 0; kind < 10; kind++)
-        cases.push_back('{p, kind, 1, 0});
+        cases.push_back('{p, kind, 0});
     // wider cases from the table: four registers in two one-bank beats, and five registers
-    cases.push_back('{0, 10, 0, 7});
-    cases.push_back('{1, 11, 0, 8});
+    cases.push_back('{0, 10, 7});
+    cases.push_back('{1, 11, 8});
     // sends of one to four and eight registers
-    cases.push_back('{2, 1, 0, 4});
-    cases.push_back('{2, 2, 0, 5});
-    cases.push_back('{2, 3, 0, 6});
-    cases.push_back('{2, 4, 0, 7});
-    cases.push_back('{2, 8, 0, 11});
+    cases.push_back('{2, 1, 4});
+    cases.push_back('{2, 2, 5});
+    cases.push_back('{2, 3, 6});
+    cases.push_back('{2, 4, 7});
+    cases.push_back('{2, 8, 11});
 
     foreach (cases[j]) begin
       int p = cases[j].pipe;
@@ -609,7 +608,7 @@ module tcu_tb;
       if (cases[j].expected > 0 && latency != cases[j].expected)
         env.fail($sformatf("%s took %0d cycles from ready to its last beat, %0d expected", measured[j].name(),
                            latency, cases[j].expected));
-      if (cases[j].figure && latency > worst)
+      if (latency > worst)
         worst = latency;
       $display("latency: pipe %0d case %0d, %0d registers: %0d cycles", cases[j].pipe, cases[j].kind,
                cases[j].pipe == PIPE_SEND ? measured[j].inst.msg_len : measured[j].inst.op_reg.size(), latency);

@@ -60,7 +60,7 @@ measured and by which run and commit.
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
-| operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
+| operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 (also at five and seven threads) | bench `test=workload`, `scripts/bench_threads.sh` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 110 pins over on r20's final layout (up to 409 ps), 65 of them gate clones' SE pins; 1,580 on r11's | r20 (ECO of 52e1adf), r11 (916507a) |
