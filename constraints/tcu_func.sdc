@@ -36,9 +36,11 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The GRF macros have a typical view only, so they get 10% instead of 5%, and their setup and
-# hold times grow by the same share.
+# hold times grow by the same share. STA applies a late check derate to setup checks and an
+# early one to hold checks, so the hold time needs its own line.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

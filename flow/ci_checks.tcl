@@ -25,16 +25,40 @@ check sdc/$mode [expr {!$failed}] [expr {$failed ? $message : "$sdc read without
 set_layer_parasitics
 estimate_parasitics -placement
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift mode the gated
-# registers look unclocked here. Shift mode is held to check_setup by signoff alone.
-if {$mode eq "func"} {
-    utl::teeStringBegin
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-    set report [string trim [utl::teeStringEnd]]
-    check constrained/$mode [expr {$report eq ""}] \
-        [expr {$report eq "" ? "check_setup is clean" : [lrange [split $report \n] 0 5]}]
-} else {
-    puts "note: check_setup is not judged in $mode mode, where OpenSTA stops the clock at every gate"
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set report [string trim [utl::teeStringEnd]]
+check constrained/$mode [expr {$report eq ""}] \
+    [expr {$report eq "" ? "check_setup is clean" : [lrange [split $report \n] 0 5]}]
+
+# Macro hold derate
+# The SDC grows the macro's hold time by 10%, which STA applies only through an early check
+# derate. Each macro's first address, enable and data inputs are read with the SDC's derates and
+# again with the early check derate at 1.
+set macro_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]] {
+    if {[get_property $pin lib_pin_name] in {addr_in[0] ce_in we_in wd_in[0]}} { lappend macro_pins $pin }
+}
+proc hold_margins {pins} {
+    set margins {}
+    foreach pin $pins {
+        set ends [find_timing_paths -path_delay min -to $pin]
+        lappend margins [expr {[llength $ends] && [[lindex $ends 0] is_check] ? [[lindex $ends 0] margin] : "none"}]
+    }
+    return $margins
+}
+set derated [hold_margins $macro_pins]
+set_timing_derate -early 1.0 -cell_check [get_lib_cells */fakeram7_64x256]
+set bare [hold_margins $macro_pins]
+set short {}
+foreach pin $macro_pins margin $derated library $bare {
+    if {$margin eq "none" || $library eq "none" || $margin < 1.0999 * $library} {
+        lappend short "[get_full_name $pin] $margin (library $library)"
+    }
+}
+check macros/hold_derate/$mode [expr {[llength $macro_pins] >= 48 && ![llength $short]}] \
+    "[llength $macro_pins] macro inputs, [llength $short] without 10% on the library hold time [lrange $short 0 2]"
+if {$mode ne "func"} {
     puts "ci-place ($mode): $failures failed"
     exit [expr {$failures ? 1 : 0}]
 }

@@ -4,9 +4,32 @@ source flow/settings.tcl
 set_thread_count $thread_count
 file mkdir $flow_dir/reports $flow_dir/pictures
 
-proc read_libraries {} {
+# Libraries of one corner
+# The kit's clock gate conditions its falling clock arc on (ENA) + (!ENA * SE), and OpenSTA then
+# passes no clock through the gate once the shift mode holds SE at 1, so every register behind a
+# gate would have no check in that mode. The gate is read from a copy without the condition, as
+# the sign-off reads it. Each session writes its own copy, since stages run side by side.
+proc read_libraries {{corner SS}} {
+    file mkdir $::flow_dir/liberty
     foreach file $::liberty_files {
-        read_liberty $file
+        set file [string map [list _SS_ _${corner}_] $file]
+        if {[file extension $file] ne ".lib"} {
+            read_liberty $file
+            continue
+        }
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+            read_liberty $file
+            continue
+        }
+        set copy $::flow_dir/liberty/[file rootname [file tail $file]].[pid].lib
+        set channel [open $copy w]
+        puts -nonewline $channel $text
+        close $channel
+        read_liberty $copy
+        file delete $copy
     }
 }
 

@@ -15,9 +15,7 @@ set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 
 if {$step eq "hold"} {
     # The macro has a typical view only, so it serves the fast corner under the SDC's 10% derate.
-    foreach file $liberty_files {
-        read_liberty [string map {_SS_ _FF_} $file]
-    }
+    read_libraries FF
     read_db $flow_dir/cts_tree.odb
     set ::clock_tree_built 1
     read_constraints $sdc_file

@@ -28,15 +28,11 @@ if {$step eq "clock"} {
 } elseif {$step eq "hold"} {
     set input eco_clock
     set output eco_hold
-    foreach file $liberty_files {
-        read_liberty [string map {_SS_ _FF_} $file]
-    }
+    read_libraries FF
 } elseif {$step eq "shift_fast"} {
     set input eco_hold
     set output eco_shift_fast
-    foreach file $liberty_files {
-        read_liberty [string map {_SS_ _FF_} $file]
-    }
+    read_libraries FF
 } elseif {$step eq "shift_slow"} {
     set input eco_shift_fast
     set output eco_shift_slow
@@ -145,15 +141,9 @@ set hold_margin 10.0
 # Hold in the shift mode
 # The shift mode's port budgets start at the scan clock's mean arrival with no minimum delay,
 # and the AXI slave's registers, behind the AXI clock gate, are clocked about 100 ps after that
-# mean. On run r20's ECO layout the sign-off measured shift-mode hold at -69.3 ps (SS), -57.0
-# ps (TT) and -49.7 ps (FF) on 39 AXI inputs, which no earlier repair judged, since the flow
-# repairs in the functional mode. The scan enable stays high here, as the shift SDC holds it.
-# The steps do not yet see what the sign-off sees: on r20's final layout and its extraction, a
-# session at SS with the shift SDC reads -40.8 ps, because the SDC's at_mean_arrival chooses
-# the EM queue's port_data[161] as the reference register there and thread 3's scoreboard
-# register first_held[7] (clocked at 394 ps) in the sign-off's session; the cause was not found.
-# A trial with both corners in one session read -40.0 ps; each corner has a step of its own,
-# as in the sign-off.
+# mean, so their inputs miss hold there unless repaired in this mode. The scan enable stays high,
+# as the shift SDC holds it; read_libraries gives the clock gate without its SE condition, as the
+# sign-off reads it, so the gated registers keep their clock. Each corner has a step of its own.
 proc repair_shift_hold {margin percent} {
     if {[sta::worst_slack_cmd min] * 1e12 >= $margin} return
     if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent \

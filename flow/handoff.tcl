@@ -59,23 +59,7 @@ if {$step eq "model"} {
     set main_clock [dict get {func clk shift scan_clk} $mode]
     file delete $out/tcu_$model.lib
 
-    # The kit's clock gate conditions its falling clock arc on (ENA) + (!ENA * SE), and OpenSTA
-    # then drops the default arc too once scan_en holds SE at 1. Every register behind a gate
-    # would lose its clock in shift mode, so the gate is read from a copy without the condition,
-    # as sign-off reads it.
-    foreach file $liberty_files {
-        set file [string map [list _SS_ _${kit_corner}_] $file]
-        if {[file extension $file] eq ".lib"} {
-            set text [read_file $file]
-            if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-                set file $out/work/[file rootname [file tail $file]]_$model.lib
-                set channel [open $file w]
-                puts -nonewline $channel $text
-                close $channel
-            }
-        }
-        read_liberty $file
-    }
+    read_libraries $kit_corner
     read_db $from/final.odb
     set ::clock_tree_built 1
 

@@ -9,9 +9,7 @@ proc read_corner_database {} {
     if {$corner ni {SS FF TT}} {
         utl::error FLW 90 "CORNER must be SS, FF or TT"
     }
-    foreach file $::liberty_files {
-        read_liberty [string map [list _SS_ _${corner}_] $file]
-    }
+    read_libraries $corner
     if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
         utl::error FLW 91 "CHECK_DB must name a database with a clock tree"
     }
