@@ -758,6 +758,7 @@ module tcu_tb;
     test_halt();
     test_policy(1);
     test_policy(0);
+    test_policy_switch();
     wait_quiet();
     expect_read(ADDR_IDLE, all_threads());
     expect_read(ADDR_ERROR, 0);
@@ -892,6 +893,61 @@ module tcu_tb;
     env.release_credits(0, env.credit_owed[0]);
     wait_quiet();
     expect_write(ADDR_POLICY, 0, 4'b1111, OKAY);
+  endtask
+
+  // POLICY switch: thread 1 is dispatched ahead of thread 0 and then issues sends alone, so it is the older
+  // thread by dispatch and the one that issued last. Both then wait halted with a send at the head, and at
+  // the HALT release the send pipe must follow the order of the policy just written, in both directions.
+  task automatic test_policy_switch();
+    int first = 1, second = 0;
+    int both = (1 << first) | (1 << second);
+    for (int new_policy = 0; new_policy < 2; new_policy++) begin
+      int old_policy = 1 - new_policy;
+      int expected = (new_policy == 0) ? first : second;
+      int issued_before, release_cycle;
+      inst_rec r;
+
+      // dispatch, first then second
+      set_halt(both);
+      for (int k = 0; k < 2; k++) begin
+        int t = (k == 0) ? first : second;
+        prog_builder b = new(t, $sformatf("policy switch %0d", k));
+        for (int n = 0; n < 60; n++)
+          void'(b.send(0, 1, 0, 0, n % 16));
+        void'(b.send(0, 1, 0, 0, 0, 0, 1));
+        env.dispatch(b.finish());
+        wait_running(t);
+        cycles(3);
+      end
+
+      // the first thread issues alone under the old policy
+      expect_write(ADDR_POLICY, old_policy, 4'b0001, OKAY);
+      issued_before = env.issue_count[PIPE_SEND];
+      set_halt(1 << second);
+      while (env.issue_count[PIPE_SEND] < issued_before + 4)
+        @(posedge bench_clk);
+      set_halt(both);
+      cycles(10);
+
+      // switch, then release both
+      expect_write(ADDR_POLICY, new_policy, 4'b0001, OKAY);
+      issued_before = env.issue_count[PIPE_SEND];
+      set_halt(0);
+      release_cycle = env.halt_until[first][$];
+      while (env.issue_count[PIPE_SEND] == issued_before) begin
+        @(posedge bench_clk);
+        if (env.cyc > release_cycle + 40)
+          env.fail("no send issued after the HALT release");
+      end
+      r = env.pipe_last[PIPE_SEND];
+      if (r.issue != release_cycle || r.thread != expected)
+        env.fail($sformatf("policy %0d after policy %0d: the send pipe granted thread %0d in cycle %0d, expected thread %0d in cycle %0d",
+                           new_policy, old_policy, r.thread, r.issue, expected, release_cycle));
+      wait_thread_end(first);
+      wait_thread_end(second);
+    end
+    wait_quiet();
+    expect_write(ADDR_POLICY, 0, 4'b0001, OKAY);
   endtask
 
   // Thread life: double dispatch, slow fetch at the end of a thread, branches held at the port, long
