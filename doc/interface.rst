@@ -389,9 +389,11 @@ is ready when all of these hold:
 
 Each pipe then issues the ready instruction of the thread that is oldest by
 dispatch time (policy 0) or whose last issue to any pipe is oldest (policy 1,
-round robin, where a dispatch also makes the thread youngest). A thread
-issues at most one instruction a cycle, so up to four
-instructions issue in a cycle, one per pipe. The issue of an instruction in
+round robin, where a dispatch also makes the thread youngest). Both orders
+are kept whichever policy is in force, so from the cycle in which a POLICY
+write takes effect (see AXI4-Lite behaviour) the grants follow the new
+policy's order. A thread issues at most one instruction a cycle, so up to
+four instructions issue in a cycle, one per pipe. The issue of an instruction in
 cycle c is seen by the checks of cycle c + 1 (its destination span is in
 flight, its token is in use, its credits and queue room are taken).
 

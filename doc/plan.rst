@@ -85,10 +85,15 @@ followed by a 32-input OR.
 
 Each thread offers its head to one pipe only, so the arbiter is four
 independent selections, one per pipe, and cannot give two grants to one
-thread. Oldest first uses an age matrix that is updated at dispatch. Round
-robin (policy 1) uses the same matrix and makes each granted thread the
-youngest. The grant writes the destination span into the lowest free entry,
-taken from this cycle's free mask, and pops the buffer.
+thread. It keeps two age matrices, each with one bit per pair of threads (15
+bits). The dispatch matrix makes a thread the youngest at its dispatch and
+gives oldest first (policy 0). The issue matrix does the same and also makes
+every granted thread the youngest, which gives round robin (policy 1). Both
+are updated in every cycle whatever the policy, and the policy register only
+selects the matrix that the four selections read. That selection is a 2:1
+multiplexer between registers, so it settles well before the requests and
+stays off the loop below. The grant writes the destination span into the
+lowest free entry, taken from this cycle's free mask, and pops the buffer.
 
 The check and the grant form a loop that must close in one cycle, because
 the next cycle's check must see this cycle's grant. The plan's

@@ -1,7 +1,8 @@
-// Thread arbiter: one age matrix and an oldest-first selection for each of the four pipes.
-// Under policy 0 a thread's age is its dispatch time. Under policy 1 every granted thread is
-// also moved behind the others, which makes the same matrix a round robin by last issue.
-// A thread requests one pipe at most, so it never gets two grants in a cycle.
+// Thread arbiter: an oldest-first selection for each of the four pipes over one of two age
+// matrices. The dispatch order (policy 0) moves a thread behind the others at its dispatch, and the
+// issue order (policy 1, round robin) also at each of its grants. Both are updated in every cycle
+// whatever the policy, so a POLICY write only switches the matrix that the selections read. A
+// thread requests one pipe at most, so it never gets two grants in a cycle.
 module tcu_arbiter
   import tcu_pkg::*;
 (
@@ -16,11 +17,13 @@ module tcu_arbiter
 
   localparam int PAIRS = NUM_THREADS * (NUM_THREADS - 1) / 2;
 
+  logic [PAIRS-1:0]                        dispatch_order;
+  logic [PAIRS-1:0]                        dispatch_order_next;
+  logic [PAIRS-1:0]                        issue_order;
+  logic [PAIRS-1:0]                        issue_order_next;
   logic [PAIRS-1:0]                        order;
-  logic [PAIRS-1:0]                        order_next;
   logic [NUM_THREADS-1:0][NUM_THREADS-1:0] older_than;
   logic [NUM_THREADS-1:0]                  granted;
-  logic [NUM_THREADS-1:0]                  moved;
   logic [NUM_THREADS-1:0]                  dispatched;
 
   // one order bit per pair i < j, set while thread i is older than thread j
@@ -32,18 +35,26 @@ module tcu_arbiter
         assign older_than[j][i] = order[PAIR];
         assign older_than[i][j] = ~order[PAIR];
 
-        // Granted threads go behind the rest and keep their order among themselves. A
-        // dispatched thread goes last of all.
-        assign order_next[PAIR] = dispatched[j]             ? 1'b1
-                                : dispatched[i]             ? 1'b0
-                                : (moved[j] && !moved[i])   ? 1'b1
-                                : (moved[i] && !moved[j])   ? 1'b0
-                                :                             order[PAIR];
+        // A dispatched thread goes last of all in both orders.
+        assign dispatch_order_next[PAIR] = dispatched[j] ? 1'b1
+                                         : dispatched[i] ? 1'b0
+                                         :                 dispatch_order[PAIR];
+
+        // Granted threads go behind the rest and keep their order among themselves.
+        assign issue_order_next[PAIR] = dispatched[j]               ? 1'b1
+                                      : dispatched[i]               ? 1'b0
+                                      : (granted[j] && !granted[i]) ? 1'b1
+                                      : (granted[i] && !granted[j]) ? 1'b0
+                                      :                               issue_order[PAIR];
       end else if (i == j) begin : g_diagonal
         assign older_than[i][j] = 1'b0;
       end
     end
   end
+
+  // Both inputs of this mux are flops, so it settles long before the requests and adds nothing
+  // to the grant loop.
+  assign order = policy ? issue_order : dispatch_order;
 
   // oldest requester of each pipe
   for (genvar p = 0; p < 4; p++) begin : g_pipe
@@ -57,13 +68,14 @@ module tcu_arbiter
     assign dispatched[t] = dispatch && (dispatch_thread == THREAD_BITS'(t));
   end
 
-  assign moved = policy ? granted : '0;
-
   always_ff @(posedge clk) begin
-    if (rst)
-      order <= '1;
-    else
-      order <= order_next;
+    if (rst) begin
+      dispatch_order <= '1;
+      issue_order    <= '1;
+    end else begin
+      dispatch_order <= dispatch_order_next;
+      issue_order    <= issue_order_next;
+    end
   end
 
 endmodule
