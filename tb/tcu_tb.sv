@@ -662,6 +662,8 @@ module tcu_tb;
   // Register map, strobes, responses and the core-side effects of the registers
   task automatic test_axi();
     logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h01c, 12'h040, 12'h044, 12'h100, 12'h7fc, 12'hffc};
+    int lags[5] = '{-1, 1, 2, 3, 4};
+    int writes;
     prog_builder b;
     logic [31:0] data;
     logic [1:0] resp;
@@ -742,6 +744,22 @@ module tcu_tb;
     if (op.rdata != 2)
       env.fail($sformatf("read beside a write of HALT gave %h", op.rdata));
     expect_read(ADDR_HALT, 0);
+
+    // address and data transfers at different edges, either one first
+    foreach (lags[k]) begin
+      op = new();
+      op.is_write = 1;
+      op.waddr = ADDR_HALT;
+      op.wdata = 32'(k + 1);
+      op.wstrb = 4'b0001;
+      op.w_lag = lags[k];
+      writes = env.axi_writes;
+      axi_run(op);
+      if (op.bresp != OKAY || env.axi_writes != writes + 1)
+        env.fail($sformatf("write of HALT with wvalid %0d cycles after awvalid answered %0d", lags[k], op.bresp));
+      expect_read(ADDR_HALT, 32'(k + 1) & all_threads());
+    end
+    set_halt(0);
 
     // a stuck-high axi_clk_en still gives axi_clk at half the core rate, in phase with the EU clock
     env.hold_axi_clk_en_high = 1;

@@ -824,6 +824,8 @@ package tcu_tb_pkg;
     logic [11:0] waddr, raddr;
     logic [31:0] wdata;
     logic [3:0] wstrb;
+    // axi_clk cycles from raising awvalid to raising wvalid, negative to raise wvalid first
+    int w_lag;
     logic [1:0] bresp, rresp;
     logic [31:0] rdata;
     bit write_done, read_done;
@@ -841,6 +843,7 @@ package tcu_tb_pkg;
       raddr = 0;
       wdata = 0;
       wstrb = 0;
+      w_lag = 0;
       bresp = 0;
       rresp = 0;
       rdata = 0;
@@ -1035,6 +1038,9 @@ package tcu_tb_pkg;
     axi_op axi_q[$];
     axi_op axi_cur;
     bit w_pending, r_pending;
+    // write channels already transferred, and axi_clk edges until each write valid is raised
+    bit aw_held, w_held;
+    int aw_wait, w_wait;
     int w_transfer_edge, r_transfer_edge;
     int w_edges;
     int last_axi_edge;
@@ -1290,6 +1296,8 @@ package tcu_tb_pkg;
       axi_cur = null;
       w_pending = 0;
       r_pending = 0;
+      aw_held = 0;
+      w_held = 0;
       bvalid_seen = 0;
       rvalid_seen = 0;
       i_awvalid = 0;
@@ -2121,17 +2129,18 @@ package tcu_tb_pkg;
     // AXI4-Lite master on the EU clock, run for cycles that end with an axi_clk edge. It changes its inputs
     // only at these edges, and abandons everything at an edge inside a reset.
     function void axi_master();
-      bit aw_taken, ar_taken;
+      bit aw_transfer, w_transfer, ar_taken;
       int edge_cycle = cyc + 1;
 
       if (axi_live) begin
         if (w_pending)
           w_edges++;
-        if (o_awready !== o_wready)
-          fail("awready and wready differ");
-        if (o_awready !== (!w_pending && !core_hold))
-          fail($sformatf("awready %0d with %0s write response waiting, core hold %0d", o_awready,
-                         w_pending ? "a" : "no", core_hold));
+        if (o_awready !== (!w_pending && !aw_held && !core_hold))
+          fail($sformatf("awready %0d with %0s write response waiting, address %0s, core hold %0d", o_awready,
+                         w_pending ? "a" : "no", aw_held ? "taken" : "not taken", core_hold));
+        if (o_wready !== (!w_pending && !w_held && !core_hold))
+          fail($sformatf("wready %0d with %0s write response waiting, data %0s, core hold %0d", o_wready,
+                         w_pending ? "a" : "no", w_held ? "taken" : "not taken", core_hold));
         if (o_arready !== (!r_pending && !core_hold))
           fail($sformatf("arready %0d with %0s read response waiting, core hold %0d", o_arready,
                          r_pending ? "a" : "no", core_hold));
@@ -2187,10 +2196,21 @@ package tcu_tb_pkg;
             fail("no read response two AXI cycles after the read");
         end
 
-        // address and data transfers at this edge
-        aw_taken = i_awvalid && i_wvalid && o_awready && o_wready;
+        // Address and data transfers at this edge. The write is taken at the later of its two transfers.
+        aw_transfer = i_awvalid && o_awready;
+        w_transfer = i_wvalid && o_wready;
         ar_taken = i_arvalid && o_arready;
-        if (aw_taken) begin
+        if (aw_transfer) begin
+          aw_held = 1;
+          i_awvalid = 0;
+        end
+        if (w_transfer) begin
+          w_held = 1;
+          i_wvalid = 0;
+        end
+        if (aw_held && w_held) begin
+          aw_held = 0;
+          w_held = 0;
           w_pending = 1;
           w_edges = 0;
           w_transfer_edge = edge_cycle;
@@ -2199,9 +2219,7 @@ package tcu_tb_pkg;
           axi_writes++;
           // a write taken in a core reset never shows on the issue side
           if (core_live_next)
-            note_register_write(i_awaddr, i_wdata, i_wstrb, edge_cycle);
-          i_awvalid = 0;
-          i_wvalid = 0;
+            note_register_write(axi_cur.waddr, axi_cur.wdata, axi_cur.wstrb, edge_cycle);
         end
         if (ar_taken) begin
           r_pending = 1;
@@ -2222,6 +2240,8 @@ package tcu_tb_pkg;
         axi_cur = null;
         w_pending = 0;
         r_pending = 0;
+        aw_held = 0;
+        w_held = 0;
         bvalid_seen = 0;
         rvalid_seen = 0;
         i_awvalid = 0;
@@ -2239,16 +2259,28 @@ package tcu_tb_pkg;
         axi_cur.started = 1;
         axi_cur.start_cycle = cyc + 1;
         if (axi_cur.is_write) begin
-          i_awvalid = 1;
-          i_wvalid = 1;
-          i_awaddr = axi_cur.waddr;
-          i_wdata = axi_cur.wdata;
-          i_wstrb = axi_cur.wstrb;
+          aw_wait = (axi_cur.w_lag < 0) ? -axi_cur.w_lag : 0;
+          w_wait = (axi_cur.w_lag > 0) ? axi_cur.w_lag : 0;
         end
         if (axi_cur.is_read) begin
           i_arvalid = 1;
           i_araddr = axi_cur.raddr;
         end
+      end
+
+      // write valids, each after its lag
+      if (axi_cur != null && axi_cur.is_write && !axi_cur.write_taken) begin
+        if (aw_wait == 0) begin
+          i_awvalid = 1;
+          i_awaddr = axi_cur.waddr;
+        end
+        if (w_wait == 0) begin
+          i_wvalid = 1;
+          i_wdata = axi_cur.wdata;
+          i_wstrb = axi_cur.wstrb;
+        end
+        aw_wait--;
+        w_wait--;
       end
       i_bready = chance(bready_percent);
       i_rready = chance(rready_percent);
