@@ -23,7 +23,8 @@ package tcu_model_pkg;
   localparam int RESET_RELEASE_EDGES = 4;
   // The configuration registers reset this many clk cycles after the core logic.
   localparam int CONFIG_RESET_DELAY = 2;
-  // An AXI write reaches its register and raises bvalid this many axi_clk edges after its transfer.
+  // An AXI write reaches its register and raises bvalid this many axi_clk edges after the later of
+  // its address and data transfers.
   localparam int AXI_WRITE_EDGES = 3;
 
   typedef logic [255:0] grf_reg_t;

@@ -1,8 +1,9 @@
-// AXI4-Lite slave for the configuration registers, clocked by axi_clk. A write is taken when
-// address and data are valid together and is passed to the register two axi_clk cycles later,
-// for one cycle, with the answer on B at the edge that ends that cycle. The delay lets the AXI
-// reset synchronizer catch up with a reset that fell near the transfer, so such a write lands
-// whole or not at all. A read registers its address and captures the data at the next edge.
+// AXI4-Lite slave for the configuration registers, clocked by axi_clk. Address and data can
+// transfer at different edges, and each is held with its ready low until the other arrives. The
+// write is taken at the later transfer and passed to the register two axi_clk cycles later, for
+// one cycle, with the answer on B at the edge that ends that cycle. The delay lets the AXI reset
+// synchronizer catch up with a reset that fell near the transfer, so such a write lands whole or
+// not at all. A read registers its address and captures the data at the next edge.
 module tcu_axi_slave (
   input  logic        clk,
   input  logic        rst,
@@ -44,6 +45,10 @@ module tcu_axi_slave (
 
   logic       core_hold;
   logic       write_ready;
+  logic       address_take;
+  logic       address_held;
+  logic       data_take;
+  logic       data_held;
   logic       write_take;
   logic [2:0] write_wait;
   logic       bvalid_q;
@@ -65,14 +70,16 @@ module tcu_axi_slave (
   // The AXI reset forces the ready and valid outputs low as soon as its pin falls, also while
   // axi_clk is stopped. The takes below use only registered terms, so the pin never reaches a
   // D input here.
-  assign s_axi_awready = write_ready & port_enable;
-  assign s_axi_wready  = write_ready & port_enable;
+  assign s_axi_awready = write_ready & ~address_held & port_enable;
+  assign s_axi_wready  = write_ready & ~data_held & port_enable;
   assign s_axi_bvalid  = bvalid_q & port_enable;
   assign s_axi_arready = read_ready & port_enable;
   assign s_axi_rvalid  = rvalid_q & port_enable;
 
-  assign write_take = s_axi_awvalid & s_axi_wvalid & write_ready;
-  assign read_take  = s_axi_arvalid & read_ready;
+  assign address_take = s_axi_awvalid & write_ready & ~address_held;
+  assign data_take    = s_axi_wvalid & write_ready & ~data_held;
+  assign write_take   = (s_axi_awvalid | address_held) & (s_axi_wvalid | data_held) & write_ready;
+  assign read_take    = s_axi_arvalid & read_ready;
 
   // These registers sit on axi_clk, whose gate does not include the reset. The AXI reset
   // synchronizer holds rst at the last axi_clk edges before its release, so every register
@@ -89,9 +96,25 @@ module tcu_axi_slave (
 
   assign write_valid = write_wait[2] & ~rst;
 
+  // address and data channels
   always_ff @(posedge clk) begin
-    if (write_take) begin
-      write_addr   <= s_axi_awaddr;
+    if (rst | write_take) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= address_held | address_take;
+      data_held    <= data_held | data_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_take) begin
+      write_addr <= s_axi_awaddr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_take) begin
       write_data   <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
     end
