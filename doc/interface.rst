@@ -631,17 +631,18 @@ bit lets it continue.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave takes a write when both ``awvalid`` and ``wvalid`` are high, with
-``awready`` and ``wready`` high together, and answers on the B channel. It
-takes a read when ``arvalid`` is high and answers on the R channel. It holds
-one write and one read at a time, and its ready outputs are low from the
-transfer until the response has been taken. The register takes the write at
-the third ``axi_clk`` edge after the transfer, where ``bvalid`` rises, and a
+The address and data of a write can transfer at one edge or at different
+edges in either order, and the slave takes the write at the later of the two
+transfers and answers on the B channel. It takes a read when ``arvalid`` is
+high and answers on the R channel. It holds one write and one read at a time,
+and each ready output is low from its own channel's transfer until the
+response has been taken. The register takes the write at the third
+``axi_clk`` edge after the write is taken, where ``bvalid`` rises, and a
 core-domain effect (HALT, POLICY, ERROR clear) is seen from the ``clk`` cycle
 that begins at that edge. A read address is taken at one ``axi_clk`` edge and
 its data is captured at the next, where ``rvalid`` rises. A write therefore
-takes at least five ``axi_clk`` cycles from its request to the next ready, and
-a read three.
+takes at least five ``axi_clk`` cycles from the later of its two requests to
+the next ready, and a read three.
 
 ``axi_rst_n`` is the reset of the AXI4-Lite link, and the master must be reset
 with it, as the AXI protocol requires of ARESETn. An AXI reset abandons a

@@ -441,11 +441,11 @@ link, so the master is reset with it, and a transfer in progress is abandoned
 without a response. The master's own outputs fall asynchronously with it, so a
 write taken at an edge near the fall may hold a mixture of old and new address
 and data bits. The slave therefore passes a write to the register only at the
-third ``axi_clk`` edge after its transfer, by which time the logic reset has
-arrived for any pin that fell before or during that edge, and drops it if the
-logic is in reset by then. The configuration registers live in the
-core domain and reset with ``rst_n`` only, so POLICY, HALT and ERROR keep
-their values and the threads keep running.
+third ``axi_clk`` edge after the later of its address and data transfers, by
+which time the logic reset has arrived for any pin that fell before or during
+that edge, and drops it if the logic is in reset by then. The configuration
+registers live in the core domain and reset with ``rst_n`` only, so POLICY,
+HALT and ERROR keep their values and the threads keep running.
 
 A registered ready output would lag a reset that falls between two clock
 edges, and with the clock stopped it would not fall at all (DR-9). The core's
