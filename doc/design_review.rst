@@ -38,7 +38,7 @@ that has not been made yet.
      - Two 64-bit compact FPU and EM instructions per fetch word, the fetch
        bound stated in the interface specification, and compact
        instructions in the workload.
-     - bench ``test=workload``; ``scripts/bench_threads.sh`` (five and seven threads)
+     - bench ``test=workload``; ``scripts/bench_threads.sh`` (five, six and seven threads)
    * - DR-3
      - The last message beat clears token 5 on arrival at the port, the
        dependent add is granted in the next cycle and reads r20 before the

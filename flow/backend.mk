@@ -98,7 +98,7 @@ preeco: route
 # The sign-off command judges the final layout in both modes and every corner. The project's
 # own scripts then check what it does not: the floorplan and scan targets on the final
 # database, the GDS layers, the shift simulation of the final netlist, the four-state reset
-# run and the throughput at five and seven threads. Every step runs even when one before it
+# run and the throughput at five, six and seven threads. Every step runs even when one before it
 # failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/tcu
 # SIGNOFF_ARGS=--record adds the run's figures to runs/signoff.csv.

@@ -75,7 +75,7 @@ test-gds-keepout:
 	grep -q "0 die outlines" $(KEEPOUT_CASES)/no_die.log || { echo "check-gds-keepout passed a GDS without a die outline"; exit 1; }
 	@echo "check-gds-keepout rejects the M3 and no-outline cases"
 
-# Workload judge at five and seven threads (scripts/bench_threads.sh): a rate below its goal, a
+# Workload judge at five, six and seven threads (scripts/bench_threads.sh): a rate below its goal, a
 # figure that is not a count with another missing, and a bench failure each fail.
 BENCH_CASES := build/own/bench_threads_cases
 

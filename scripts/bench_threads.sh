@@ -1,5 +1,5 @@
 #!/bin/bash
-# Workload run of the testbench at five and seven threads, held to the issue-rate goals
+# Workload run of the testbench at five, six and seven threads, held to the issue-rate goals
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,7 +35,7 @@ if [ "${1:-}" = "--judge" ]; then
   exit $?
 fi
 
-counts="${*:-5 7}"
+counts="${*:-5 6 7}"
 out=build/tb/threads
 mkdir -p "$out"
 

@@ -431,49 +431,89 @@ module tcu_tb;
     expect_write(ADDR_HALT, value, 4'b0001, OKAY);
   endtask
 
-  // Workload: issue rates over a steady window in which every thread runs one long program. Round robin
-  // keeps all threads at the same pace, so one program length covers the window for all of them; under
-  // oldest first the oldest thread runs at one instruction every two cycles and would need programs about
-  // NUM_THREADS / 2 times longer (+policy=0 +body=N).
+  // Workload: issue rates over a steady window in which every thread runs one long program, once under
+  // oldest first (the reset value) and once under round robin after a core reset. Each figure is the worse
+  // of the two, rounded down, so that a pipe short of one instruction every two cycles never reads 500.
+  // Round robin keeps all threads at the same pace, so a program needs about 1 / NUM_THREADS of the
+  // cycles; under oldest first the oldest thread issues every second cycle and needs half of them
+  // (+body=N sets both, +policy=N measures one policy only).
   function automatic int per_kcycle(int count, int window);
-    return (count * 1000 + window / 2) / window;
+    return count * 1000 / window;
   endfunction
 
-  task automatic test_workload();
+  task automatic measure_workload(int policy, int warmup, int window, output int counts[4]);
     workload_source source;
-    int warmup = 1000;
-    int window = 2400;
-    int body = (warmup + window + 600) * 11 / (10 * NUM_THREADS);
-    int policy = 1;
+    int body = (warmup + window + 600) * 11 / (policy == 0 ? 20 : 10 * NUM_THREADS);
     void'($value$plusargs("body=%d", body));
-    void'($value$plusargs("policy=%d", policy));
     source = new(body);
-    start_up();
-    expect_write(ADDR_POLICY, policy, 4'b0001, OKAY);
+    if (policy == 0)
+      expect_read(ADDR_POLICY, 0);
+    else
+      expect_write(ADDR_POLICY, policy, 4'b0001, OKAY);
     // the front end answers every fetch in the next cycle, so that the figures are the block's own
     env.fetch_delay_min = 1;
     env.fetch_delay_max = 1;
     env.source = source;
     env.auto_limit = NUM_THREADS;
+    env.dispatched_count = 0;
+    env.ended_programs = 0;
+    foreach (env.window_count[p])
+      env.window_count[p] = 0;
     env.auto_dispatch = 1;
-    while (env.cyc < warmup)
-      @(posedge bench_clk);
-    env.window_start = env.cyc + 1;
+
+    env.window_start = env.cyc + warmup;
     env.window_end = env.window_start + window;
     while (env.cyc <= env.window_end)
       @(posedge bench_clk);
     if (env.ended_programs > 0)
-      env.fail("a workload program ended inside the window");
+      env.fail($sformatf("a workload program ended inside the window under policy %0d", policy));
     wait_quiet();
-    $display("FIGURE fpu_issue_per_kcycle %0d", per_kcycle(env.window_count[PIPE_FPU], window));
-    $display("FIGURE em_issue_per_kcycle %0d", per_kcycle(env.window_count[PIPE_EM], window));
-    $display("FIGURE send_issue_per_kcycle %0d", per_kcycle(env.window_count[PIPE_SEND], window));
-    $display("FIGURE branch_issue_per_kcycle %0d", per_kcycle(env.window_count[PIPE_BRANCH], window));
-    $display("FIGURE workload_start_ns %0d", int'(window_start_ns));
-    $display("FIGURE workload_end_ns %0d", int'(window_end_ns));
+    env.auto_dispatch = 0;
+    counts = env.window_count;
+    $display("workload, policy %0d: %0d FPU, %0d EM, %0d sends, %0d branches in %0d cycles", policy, counts[0],
+             counts[1], counts[2], counts[3], window);
+  endtask
+
+  task automatic test_workload();
+    int warmup = 1000;
+    int window = 2400;
+    int only = -1;
+    int counts[4];
+    int worst[4];
+    bit first = 1;
+    real start_ns, end_ns;
+    void'($value$plusargs("policy=%d", only));
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 80000;
+    start_up();
+    for (int policy = 0; policy < 2; policy++) begin
+      if (only >= 0 && policy != only)
+        continue;
+      if (!first) begin
+        env.request_core_reset = 1;
+        cycles(6);
+        env.request_core_release = 1;
+        while (!env.core_live)
+          @(posedge bench_clk);
+      end
+      measure_workload(policy, warmup, window, counts);
+      if (first) begin
+        worst = counts;
+        start_ns = window_start_ns;
+        end_ns = window_end_ns;
+      end
+      foreach (worst[p])
+        if (counts[p] < worst[p])
+          worst[p] = counts[p];
+      first = 0;
+    end
+    $display("FIGURE fpu_issue_per_kcycle %0d", per_kcycle(worst[PIPE_FPU], window));
+    $display("FIGURE em_issue_per_kcycle %0d", per_kcycle(worst[PIPE_EM], window));
+    $display("FIGURE send_issue_per_kcycle %0d", per_kcycle(worst[PIPE_SEND], window));
+    $display("FIGURE branch_issue_per_kcycle %0d", per_kcycle(worst[PIPE_BRANCH], window));
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'(end_ns));
     $display("FIGURE cycles %0d", env.cyc);
-    $display("workload: %0d FPU, %0d EM, %0d sends, %0d branches in %0d cycles", env.window_count[0],
-             env.window_count[1], env.window_count[2], env.window_count[3], window);
   endtask
 
   // Latency: the last condition that an instruction waits for is credit, so a single credit pulse in

@@ -61,8 +61,8 @@ measured and by which run and commit.
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
-| FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 (also at five and seven threads) | bench `test=workload`, `scripts/bench_threads.sh` |
-| send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
+| FPU and EM issue rate | at least 500 per 1,000 cycles each | missed under oldest first: 498 and 498 in the sign-off bench, 496, 494 and 498 (FPU) at five, six and seven threads; round robin 499 to 500; each figure the worse policy's, rounded down | bench `test=workload`, `scripts/bench_threads.sh` |
+| send and branch issue alongside | at least 1 per 1,000 cycles | 24 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 110 pins over on r20's final layout (up to 409 ps), 65 of them gate clones' SE pins; 1,580 on r11's | r20 (ECO of 52e1adf), r11 (916507a) |
 | SLVT share | at most 35% of cells | 2,691 of 135,733 cells (1.98%) on the final database, fillers left out | r11 (916507a) |
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
@@ -118,7 +118,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five and seven threads, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`; 9.7 minutes on a clean clone of commit 8cd012c beside the tree stage of a layout run, where earlier sessions on a slower host took 22 to 30 minutes) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five, six and seven threads, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`; 9.7 minutes on a clean clone of commit 8cd012c beside the tree stage of a layout run, where earlier sessions on a slower host took 22 to 30 minutes) |
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
@@ -129,7 +129,7 @@ committed.
 | `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
-| `make bench-threads` | the workload at five and seven threads |
+| `make bench-threads` | the workload at five, six and seven threads |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make check-gds-keepout GDS=...` | no M1 to M5 shape in the north-east keep-out of a GDS |
@@ -161,6 +161,11 @@ no cross-level timing to add.
   mean at SS (58.8 ps allowed), and the ECO's clock step now moves such registers to their
   leaf buffers' input nets.
 - Slew. 110 pins over on r20's final layout, most of them gate clones' SE pins; not read.
+- FPU and EM issue rate. Under oldest first the workload issues 494 to 499 FPU and EM
+  instructions per 1,000 cycles, against 500. A queue head's GRF write yields to every operand
+  read of its macro until `write_stall` stops the thread after four cycles, the beats behind it
+  wait, and the return-queue room taken at the grant comes back only at the write, so the pipes
+  run out of room. Round robin spreads the reads over more threads and nearly hides it.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
   side on a layout filled with decaps (sdc passed on r14's routed layout, 14,321 s on four
   cores), where r11's layout took about five hours a mode one at a time. A full `make signoff`
