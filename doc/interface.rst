@@ -382,10 +382,11 @@ is ready when all of these hold:
   transfer (see Branches),
 * the thread's r0 write is done, the thread is not halted and not ending (from
   the grant of its end-of-thread send on), and
-  no write of the thread at the head of a return queue (or in the r0 buffer)
-  has waited four cycles or more for its macro. Beats behind a queue's head
-  wait for the head, so a result can stay in flight for tens of cycles when
-  many partial writes queue up.
+* no write of the thread at the head of a return queue (or in the r0 buffer)
+  has waited four cycles or more for its macro, and none that has been at the
+  head for a cycle or more is kept off its macro in this cycle by a read of
+  the thread. Beats behind a queue's head wait for the head, so a result can
+  stay in flight for tens of cycles when many partial writes queue up.
 
 Each pipe then issues the ready instruction of the thread that is oldest by
 dispatch time (policy 0) or whose last issue to any pipe is oldest (policy 1,
@@ -564,6 +565,8 @@ read-modify-write and an operand read            the write of the merged data
                                                  next cycle; the read does not
                                                  start if an operand read is
                                                  due in that next cycle
+write kept off its memory by a read of its      the thread issues nothing in
+thread, after a cycle or more at a queue head    that cycle
 write waiting four cycles at a queue head        the thread issues nothing
                                                  until that write is done
 FPU or EM result and a response on the same      software's fault; the later

@@ -239,10 +239,23 @@ Writes are planned one cycle ahead into registers. Each macro gets at most one
 write source per cycle, with rotating priority among the four sources (the
 three queue heads and the r0 buffer) that want the same macro. Operand reads
 go first. A planned write executes only if the thread's sequencer does not
-read that macro in that cycle, otherwise it is dropped and planned again. A
-source that has waited four cycles or more raises ``write_stall`` for its
-thread, and that thread gets no grant until the write has drained, so reads
-cannot starve writes.
+read that macro in that cycle, otherwise it is dropped and planned again.
+
+A thread that issues every second cycle reads three registers in two cycles,
+which leaves its two macros one free cycle per instruction for the one result
+it writes back. Under oldest first the oldest threads issue at that rate, and a
+write that only waited for a free cycle of its macro could wait many cycles,
+with every beat behind it in the queue, until the room reserved at the grant
+ran out and the FPU and EM pipes stood idle. A write that has been at the head
+of its queue for a cycle or more and is dropped therefore raises ``write_hold``
+for its thread in the same cycle, and the thread gets no grant then. Its reads
+of the next cycle can only be the rest of its current instruction, so the retry
+usually goes through while another thread takes the grant. ``write_hold`` comes
+from the plan registers and the sequencers' read registers through a few gates,
+and it joins the ready term beside ``write_stall``. A source that has waited
+four cycles or more still raises the registered ``write_stall``, and its thread
+gets no grant until the write has drained, which covers a send that reads one
+macro for many cycles.
 
 A beat with all 32 byte enables set is a full write and takes one macro
 cycle. Any other beat is written by read-modify-write (RMW), because the
@@ -272,8 +285,9 @@ t + 1   the bank writes the new bytes 15:0 and the old bytes 31:16 to
 ======= =======================================================================
 
 If the sequencer reads in cycle t (an earlier instruction is still reading),
-the RMW read is dropped and planned again, and after four cycles
-``write_stall`` stops new grants to the thread so that its reads end. The
+the RMW read is dropped and planned again, ``write_hold`` holds the thread's
+grant from its second try on, and after four cycles ``write_stall`` stops new
+grants to the thread until the write is done. The
 cycle after an executed RMW read belongs to its write, so nothing else is
 planned on that macro then. A beat with no byte enable set makes no macro
 access and pops when it is planned, and it still counts as a last beat.

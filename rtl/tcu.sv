@@ -230,6 +230,7 @@ module tcu
   logic                                 r0_buffer_full;
   logic [1:0]                           queue_pop;
   logic [NUM_THREADS-1:0]               write_stall;
+  logic [NUM_THREADS-1:0]               write_hold;
   logic [NUM_THREADS-1:0]               rmw_hold;
 
   tcu_issue u_issue (
@@ -265,6 +266,7 @@ module tcu
     .r0_buffer_full       (r0_buffer_full),
     .queue_pop            (queue_pop),
     .write_stall          (write_stall),
+    .write_hold           (write_hold),
     .rmw_hold             (rmw_hold),
     .policy               (policy),
     .halt                 (halt),
@@ -312,6 +314,7 @@ module tcu
     .r0_buffer_full       (r0_buffer_full),
     .queue_pop            (queue_pop),
     .write_stall          (write_stall),
+    .write_hold           (write_hold),
     .rmw_hold             (rmw_hold),
     .fpu_op_valid         (fpu_op_valid),
     .fpu_op_data          (fpu_op_data),

@@ -25,6 +25,7 @@ module tcu_datapath
   output logic                                    r0_buffer_full,
   output logic [1:0]                              queue_pop,
   output logic [NUM_THREADS-1:0]                  write_stall,
+  output logic [NUM_THREADS-1:0]                  write_hold,
   output logic [NUM_THREADS-1:0]                  rmw_hold,
 
   // FPU and EM operands
@@ -214,6 +215,7 @@ module tcu_datapath
     .token_free   (token_free),
     .r0_done      (r0_done),
     .write_stall  (write_stall),
+    .write_hold   (write_hold),
     .rmw_hold     (rmw_hold)
   );
 

@@ -1,9 +1,10 @@
 // Issue side of the TCU. Each cycle every thread's head instruction is checked against its
 // scoreboard, its pipe's credits, return-queue room and read slot, and its thread state, and
-// the arbiter grants at most one ready thread per pipe. Every term of the check is held in a
-// register that already counts the grants and frees of the cycle before, so the check and the
-// grant close in one cycle. The data side registers the grant (issue_valid, issue_thread,
-// issue_info) at the end of the cycle, and the thread's reads start in the next one.
+// the arbiter grants at most one ready thread per pipe. Every term of the check but the write
+// hold is held in a register that already counts the grants and frees of the cycle before, so
+// the check and the grant close in one cycle. The write hold is a few gates after registers.
+// The data side registers the grant (issue_valid, issue_thread, issue_info) at the end of the
+// cycle, and the thread's reads start in the next one.
 module tcu_issue
   import tcu_pkg::*;
 (
@@ -51,6 +52,7 @@ module tcu_issue
   input  logic                                 r0_buffer_full,
   input  logic [1:0]                           queue_pop,
   input  logic [NUM_THREADS-1:0]               write_stall,
+  input  logic [NUM_THREADS-1:0]               write_hold,
   input  logic [NUM_THREADS-1:0]               rmw_hold,
 
   // configuration and status
@@ -274,7 +276,7 @@ module tcu_issue
     end
 
     assign ready[t] = head_valid[t] & ~head[t].illegal & issue_enable[t]
-                    & ~write_stall[t] & ~rmw_hold[t] & thread_free[t]
+                    & ~write_stall[t] & ~write_hold[t] & ~rmw_hold[t] & thread_free[t]
                     & ~wait_blocked[t] & ~token_blocked[t] & pipe_ok
                     & ~hazard[t];
 

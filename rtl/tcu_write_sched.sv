@@ -3,7 +3,9 @@
 // next cycle are planned into registers, one source per macro with rotating
 // priority. A planned write is dropped and planned again when the thread's
 // sequencer reads that macro (a read-modify-write read: any macro of the
-// thread) in the same cycle.
+// thread) in the same cycle. A write that is dropped after a cycle or more at
+// the head of its queue holds its thread's grant in that cycle, so the retry
+// meets no new read.
 
 module tcu_write_sched
   import tcu_pkg::*;
@@ -35,6 +37,7 @@ module tcu_write_sched
   output logic [NUM_THREADS-1:0][TOKENS-1:0]    token_free,
   output logic [NUM_THREADS-1:0]                r0_done,
   output logic [NUM_THREADS-1:0]                write_stall,
+  output logic [NUM_THREADS-1:0]                write_hold,
   output logic [NUM_THREADS-1:0]                rmw_hold
 );
 
@@ -43,6 +46,8 @@ module tcu_write_sched
   write_head_t [WRITE_SOURCES-1:0]     plan_head;
   logic [NUM_THREADS-1:0][1:0]         even_kind;
   logic [NUM_THREADS-1:0][1:0]         odd_kind;
+  logic [NUM_THREADS-1:0]              even_waited;
+  logic [NUM_THREADS-1:0]              odd_waited;
   logic [1:0]                          rotate;
   logic [WRITE_SOURCES-1:0][1:0]       waited;
 
@@ -55,6 +60,8 @@ module tcu_write_sched
   logic [WRITE_SOURCES-1:0]            grant;
   logic [NUM_THREADS-1:0][1:0]         even_kind_next;
   logic [NUM_THREADS-1:0][1:0]         odd_kind_next;
+  logic [NUM_THREADS-1:0]              even_waited_next;
+  logic [NUM_THREADS-1:0]              odd_waited_next;
   logic [NUM_THREADS-1:0][1:0]         even_src_next;
   logic [NUM_THREADS-1:0][1:0]         odd_src_next;
   logic [NUM_THREADS-1:0][5:0]         even_addr_next;
@@ -120,22 +127,26 @@ module tcu_write_sched
   // per macro commands
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
-      even_kind_next[t] = WRITE_IDLE;
-      odd_kind_next[t]  = WRITE_IDLE;
-      even_src_next[t]  = '0;
-      odd_src_next[t]   = '0;
-      even_addr_next[t] = '0;
-      odd_addr_next[t]  = '0;
+      even_kind_next[t]   = WRITE_IDLE;
+      odd_kind_next[t]    = WRITE_IDLE;
+      even_waited_next[t] = 1'b0;
+      odd_waited_next[t]  = 1'b0;
+      even_src_next[t]    = '0;
+      odd_src_next[t]     = '0;
+      even_addr_next[t]   = '0;
+      odd_addr_next[t]    = '0;
       for (int s = 0; s < WRITE_SOURCES; s++) begin
         if (grant[s] && needs_macro[s] && candidate[s].thread == THREAD_BITS'(t)) begin
           if (candidate[s].grf_register[0]) begin
-            odd_kind_next[t]  = candidate_kind[s];
-            odd_src_next[t]   = 2'(s);
-            odd_addr_next[t]  = candidate[s].grf_register[6:1];
+            odd_kind_next[t]    = candidate_kind[s];
+            odd_waited_next[t]  = ~pop[s];
+            odd_src_next[t]     = 2'(s);
+            odd_addr_next[t]    = candidate[s].grf_register[6:1];
           end else begin
-            even_kind_next[t] = candidate_kind[s];
-            even_src_next[t]  = 2'(s);
-            even_addr_next[t] = candidate[s].grf_register[6:1];
+            even_kind_next[t]   = candidate_kind[s];
+            even_waited_next[t] = ~pop[s];
+            even_src_next[t]    = 2'(s);
+            even_addr_next[t]   = candidate[s].grf_register[6:1];
           end
         end
       end
@@ -162,6 +173,8 @@ module tcu_write_sched
       plan_valid  <= '0;
       even_kind   <= '0;
       odd_kind    <= '0;
+      even_waited <= '0;
+      odd_waited  <= '0;
       rotate      <= '0;
       waited      <= '0;
       write_stall <= '0;
@@ -170,6 +183,8 @@ module tcu_write_sched
       plan_valid  <= grant;
       even_kind   <= even_kind_next;
       odd_kind    <= odd_kind_next;
+      even_waited <= even_waited_next;
+      odd_waited  <= odd_waited_next;
       rotate      <= rotate + 1'b1;
       write_stall <= write_stall_next;
       rmw_hold    <= rmw_hold_next;
@@ -191,17 +206,21 @@ module tcu_write_sched
     wr_odd_addr  <= odd_addr_next;
   end
 
-  // drop a planned write that meets a read of its thread
+  // Drop a planned write that meets a read of its thread. A write planned from a head that was
+  // already there (not popped into place in the cycle before) has waited a cycle or more, and
+  // its drop holds the thread's grant. The hold is a few gates after registers, well ahead of
+  // the scoreboard's overlap check on the grant path.
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
-      wr_even_kind[t] = even_kind[t];
-      wr_odd_kind[t]  = odd_kind[t];
-      if ((even_kind[t] == WRITE_FULL && rd_even[t])
-          || (even_kind[t] == WRITE_RMW_READ && (rd_even[t] || rd_odd[t])))
-        wr_even_kind[t] = WRITE_IDLE;
-      if ((odd_kind[t] == WRITE_FULL && rd_odd[t])
-          || (odd_kind[t] == WRITE_RMW_READ && (rd_even[t] || rd_odd[t])))
-        wr_odd_kind[t] = WRITE_IDLE;
+      logic even_drop;
+      logic odd_drop;
+      even_drop = (even_kind[t] == WRITE_FULL && rd_even[t])
+                || (even_kind[t] == WRITE_RMW_READ && (rd_even[t] || rd_odd[t]));
+      odd_drop  = (odd_kind[t] == WRITE_FULL && rd_odd[t])
+                || (odd_kind[t] == WRITE_RMW_READ && (rd_even[t] || rd_odd[t]));
+      wr_even_kind[t] = even_drop ? WRITE_IDLE : even_kind[t];
+      wr_odd_kind[t]  = odd_drop ? WRITE_IDLE : odd_kind[t];
+      write_hold[t]   = (even_drop & even_waited[t]) | (odd_drop & odd_waited[t]);
     end
   end
 

@@ -14,7 +14,9 @@ freeze for the review's findings: the read bus order of DR-25 (commit 312dc56), 
 registers of DR-24 on the ungated clock (commits 2d9986e and 636d69f), the r0 buffer's port
 registers loading on the buffer's own full flag (DR-24, commit e9772b9), and the GRF banks'
 read route decoded ahead of one select register per destination, macro and 32-bit slice
-(DR-25, run r21). Run r11 (runs/r11_first_pass.rst) is the only layout that the full sign-off
+(DR-25, run r21). It changed once more for a failing workload run: a GRF write that is kept
+off its macro by its thread's reads after a cycle at its queue head now holds that thread's
+grant (`write_hold`), which no layout has yet. Run r11 (runs/r11_first_pass.rst) is the only layout that the full sign-off
 has judged. Run r20's final layout (runs/r20_clock_masters.rst) is the first since r11, and the
 sign-off judged it without its function checks and port audits. Where they stand:
 
@@ -61,8 +63,8 @@ measured and by which run and commit.
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | 6 cycles | bench `test=latency` |
-| FPU and EM issue rate | at least 500 per 1,000 cycles each | missed under oldest first: 498 and 498 in the sign-off bench, 496, 494 and 498 (FPU) at five, six and seven threads; round robin 499 to 500; each figure the worse policy's, rounded down | bench `test=workload`, `scripts/bench_threads.sh` |
-| send and branch issue alongside | at least 1 per 1,000 cycles | 24 and 15 | bench `test=workload` |
+| FPU and EM issue rate | at least 500 per 1,000 cycles each | 500 and 500 at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; other random seeds read 499 now and then (open items) | bench `test=workload`, `scripts/bench_threads.sh` |
+| send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 110 pins over on r20's final layout (up to 409 ps), 65 of them gate clones' SE pins; 1,580 on r11's | r20 (ECO of 52e1adf), r11 (916507a) |
 | SLVT share | at most 35% of cells | 2,691 of 135,733 cells (1.98%) on the final database, fillers left out | r11 (916507a) |
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
@@ -161,11 +163,14 @@ no cross-level timing to add.
   mean at SS (58.8 ps allowed), and the ECO's clock step now moves such registers to their
   leaf buffers' input nets.
 - Slew. 110 pins over on r20's final layout, most of them gate clones' SE pins; not read.
-- FPU and EM issue rate. Under oldest first the workload issues 494 to 499 FPU and EM
-  instructions per 1,000 cycles, against 500. A queue head's GRF write yields to every operand
-  read of its macro until `write_stall` stops the thread after four cycles, the beats behind it
-  wait, and the return-queue room taken at the grant comes back only at the write, so the pipes
-  run out of room. Round robin spreads the reads over more threads and nearly hides it.
+- FPU and EM issue rate. A thread has no instruction at its head for six cycles after the
+  grant of its branch, and round robin keeps the workload's threads in step, so their branches
+  and sends come close together and a pipe can find no ready thread with its kind of
+  instruction. With other seeds (`+seed=1` to `6` at five, six and seven threads) the workload
+  reads 499 in 5 of 18 runs under round robin and in one under oldest first. With fetch answers
+  after 1 or 2 cycles and sends and branches at random places, five threads reach 498.8 to 499.8
+  under either policy, about what a simulation whose GRF writes never wait for reads gives, so
+  this shortfall comes from the refetch after a branch and not from the writes.
 - Sign-off run time. The command's port audits now take about four hours for both modes side by
   side on a layout filled with decaps (sdc passed on r14's routed layout, 14,321 s on four
   cores), where r11's layout took about five hours a mode one at a time. A full `make signoff`
@@ -178,13 +183,16 @@ no cross-level timing to add.
   14.2% on VSS against 2.5% (doc/integration.rst). The sign-off figure of 0.44% assumes supplies
   along the whole of every strap.
 - Mutants. Control mutant 102 survives: it lets the dispatch payload's r0 write go ahead beside a
-  read of the same thread's even macro, which the block never presents, since a slot is dispatched
-  only once its last operand read is done and the new thread issues nothing before its r0 write.
-  A bench-side monitor run once over the twelve runs saw no r0 write beside a read of its thread,
-  and the sign-off's prover did not decide it, so it stays a survivor. Bench weaknesses: the
-  four-state reset run drives the inputs to 0 during reset, fetch_ready never falls in the bench,
-  so no fetch payload is held, and write-back delays under four cycles are not observable by the
-  specification's rules, so the bench checks only the four-cycle write stall.
+  read of the same thread's even macro, which the block never presents, since a slot is
+  dispatched only once its last operand read is done and the new thread issues nothing before
+  its r0 write. A bench-side monitor run once over the twelve runs saw no r0 write beside a read
+  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Mutant 10
+  also survives: it lets the FPU queue's write hold act on the first try of a beat that a pop
+  has just moved to the head, which only moves some grants by a cycle, and no bench run judges
+  issue timing that finely. Bench weaknesses: the four-state reset run drives the inputs to 0
+  during reset, fetch_ready never falls in the bench, so no fetch payload is held, and
+  write-back delays under four cycles are not observable by the specification's rules, so the
+  bench checks only the four-cycle write stall.
 - `scripts/check_floorplan.tcl` cannot read detailed-routed wires (its keep-out routing item
   fails as not judged on the final database); `make check-gds-keepout` judges the same corner on
   the GDS.
