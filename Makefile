@@ -121,12 +121,16 @@ test-check-floorplan: global_place
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: function bench-threads
+.PHONY: function bench-threads issue-rate
 function:
 	signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 bench-threads:
 	scripts/bench_threads.sh
+
+# The workload with six more random programs at each thread count, outside CI
+issue-rate:
+	SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7
 
 # Constraints and taps on the placed database
 

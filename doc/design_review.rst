@@ -589,3 +589,83 @@ against run r14's databases (``runs/r14_relief.rst``).
        (172.0 against 173.73 um); it stays until the settings next change,
        since any change to that file rebuilds the layout from the floorplan.
      - the documents of this landing
+
+Faults found after the layouts
+------------------------------
+
+Directed runs written from the interface specification, and two-cell timing
+sessions on the kit's Liberty, found the faults below after runs r20 and r21.
+Each changed the RTL, the constraints or the flow after the freeze, and each
+check named below fails without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Covered by
+   * - DR-38
+     - A master presents ``wvalid`` in one ``axi_clk`` cycle and
+       ``awvalid`` in the next, with both readies high. The W handshake
+       completes, but the slave took a write only with both valids high
+       together, so the data is dropped, ``bvalid`` never rises and the
+       master waits for ever. The same holds with AW first.
+     - high
+     - Address and data are each held with their ready low until the other
+       arrives, and the write is taken at the later handshake. Landing and
+       response are counted from that handshake.
+     - bench ``test=axi`` (W first, and AW first by one to four cycles)
+   * - DR-39
+     - Slot 1 is dispatched before slot 0, runs alone under round robin,
+       and POLICY is then set to 0. Both slots are ready with a send, and
+       the send pipe grants slot 0. One order matrix served both policies
+       and was moved at grants only under round robin, so a POLICY write
+       carried the other policy's order.
+     - medium
+     - One matrix per policy, each kept in every cycle (dispatch order, and
+       issue order moved at each grant too); POLICY only selects the one
+       that the grants read. The select is on flops, off the grant loop.
+     - bench ``test=axi`` (a switch in each direction)
+   * - DR-40
+     - Every thread runs compact FPU and EM instructions with a few sends and
+       branches, under oldest first. The oldest threads read their macros in
+       three of every four cycles, and a result write at a queue head yields
+       to each of those reads until the thread is stalled four cycles later.
+       Every beat behind the head waits too, the pipe's queue room reaches 0,
+       and FPU and EM issue 494 to 498 per 1,000 cycles at five to seven
+       threads.
+     - high
+     - A planned write that has waited a cycle at its queue head and is
+       dropped for a read of its own thread holds that thread's grant in
+       the same cycle, so the retry meets no new read. The hold is a few
+       gates after registers in each thread's ready term. A shortfall of
+       up to about one instruction in 1,000 stays (see the README's open
+       items).
+     - bench ``test=workload`` (both policies); ``make bench-threads`` and
+       ``make issue-rate`` (five, six and seven threads)
+   * - DR-41
+     - In the ECO's shift-mode hold steps the scan enable is held at 1, and
+       the kit's clock gate conditions its clock arc on
+       ``(ENA) + (!ENA * SE)``, so OpenSTA passed no clock through any gate.
+       Every register behind a gate, the AXI slave's among them, had no hold
+       check there, and the steps could not see the shift-mode misses that
+       the sign-off measures.
+     - high
+     - Every flow session reads the gate from a copy of the Liberty without
+       the condition, as the sign-off reads it. The CI gate now also runs
+       check_setup in the shift mode, which finds 5,564 unconstrained
+       endpoints with the stock Liberty.
+     - ``make ci`` (ci-place, ``constrained/shift``); the ECO's shift steps
+       of the next layout
+   * - DR-42
+     - The SDCs derated the GRF macros' checks with ``-late 1.10
+       -cell_check``, which STA applies to setup only. The hold checks of
+       all 3,168 macro inputs used the bare library time of 50 ps in both
+       modes, where the plan asks for 55 ps.
+     - medium
+     - ``set_timing_derate -early 1.10 -cell_check`` on the macro in both
+       SDCs, so every hold repair works against 55 ps.
+     - ``make ci`` (ci-place, ``macros/hold_derate`` in both modes)

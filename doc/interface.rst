@@ -573,7 +573,7 @@ read-modify-write and an operand read            the write of the merged data
                                                  next cycle; the read does not
                                                  start if an operand read is
                                                  due in that next cycle
-write kept off its memory by a read of its      the thread issues nothing in
+write kept off its memory by a read of its       the thread issues nothing in
 thread, after a cycle or more at a queue head    that cycle
 write waiting four cycles at a queue head        the thread issues nothing
                                                  until that write is done

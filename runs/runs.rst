@@ -84,4 +84,4 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
 :doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
 :doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`,
-:doc:`r20_clock_masters`, :doc:`r21_abc_target`.
+:doc:`r20_clock_masters`, :doc:`r21_abc_target`, :doc:`r22_function_faults`.

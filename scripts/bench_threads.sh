@@ -69,8 +69,16 @@ for count in $counts; do
     status=1
     continue
   fi
-  timeout 600 "$dir/obj/tcu_tb" +test=workload +period_ns=1.176 > "$log" 2>&1 || true
-  judge_log "$count threads" "$log" || status=1
+  # SEEDS="1 2 3" runs the workload with other random programs too
+  for seed in ${SEEDS:-default}; do
+    if [ "$seed" = default ]; then
+      timeout 600 "$dir/obj/tcu_tb" +test=workload +period_ns=1.176 > "$log" 2>&1 || true
+      judge_log "$count threads" "$log" || status=1
+    else
+      timeout 600 "$dir/obj/tcu_tb" +test=workload +seed="$seed" +period_ns=1.176 > "$dir/workload.seed$seed.log" 2>&1 || true
+      judge_log "$count threads, seed $seed" "$dir/workload.seed$seed.log" || status=1
+    fi
+  done
 done
 
 if [ "$status" -eq 0 ]; then

@@ -1,0 +1,40 @@
+r22: function faults, macro hold derate and the gate's Liberty
+==============================================================
+
+Run r22 lays out the RTL after three faults found by directed runs (DR-38 to
+DR-40) with the constraints and flow after two found in timing sessions
+(DR-41, DR-42). No earlier layout has any of them, so the run starts from
+synthesis.
+
+What changed
+------------
+
+* AXI slave: address and data are each held until the other arrives, and the
+  write is taken at the later handshake (DR-38).
+* Arbiter: one age matrix per policy, both kept in every cycle (DR-39).
+* Write scheduler: a result write that has waited a cycle at its queue head
+  and is dropped for its own thread's read holds that thread's grant
+  (``write_hold``, DR-40).
+* SDCs: ``set_timing_derate -early 1.10 -cell_check`` on the macro, so its
+  hold checks carry the 10% derate (DR-42).
+* ``read_libraries`` reads the clock gate without its SE condition in every
+  session, so the ECO's shift-mode steps see the gated registers (DR-41).
+
+Trial r22a
+----------
+
+The first two RTL changes, without the write hold, went through the flow as
+r22a while the third was written, and the run was stopped in detailed route
+once the third had landed. The new hold derate costs about 500 hold buffers
+in the tree stage (r21: 9,965):
+
+.. code-block:: text
+
+    floorplan      cells 107136  std area   14373.1  utilization 52.4%
+    cts_tree setup WNS    -0.9 TNS      -2.4 ps (slow)  skew 188.0 ps  latency 410.0 ps  setup repair cells 279  SLVT 0.7% of 131022  509 s
+    cts      hold WNS     4.8 TNS       0.0 ps (fast)  skew -115.4 ps  latency 254.6 ps  hold buffers 10465  cells 146574  2455 s
+    [INFO FLW-0051] global route: overflow 0, setup WNS -2.5 ps, TNS -11.8 ps (slow)
+    [INFO DRT-0199]   Number of violations = 100299.
+    [INFO DRT-0199]   Number of violations = 35661.
+
+The router's first two iterations match r21's (100,237 and 35,761).

@@ -14,11 +14,16 @@ freeze for the review's findings: the read bus order of DR-25 (commit 312dc56), 
 registers of DR-24 on the ungated clock (commits 2d9986e and 636d69f), the r0 buffer's port
 registers loading on the buffer's own full flag (DR-24, commit e9772b9), and the GRF banks'
 read route decoded ahead of one select register per destination, macro and 32-bit slice
-(DR-25, run r21). It changed once more for a failing workload run: a GRF write that is kept
-off its macro by its thread's reads after a cycle at its queue head now holds that thread's
-grant (`write_hold`), which no layout has yet. Run r11 (runs/r11_first_pass.rst) is the only layout that the full sign-off
-has judged. Run r20's final layout (runs/r20_clock_masters.rst) is the first since r11, and the
-sign-off judged it without its function checks and port audits. Where they stand:
+(DR-25, run r21). It changed again for three faults found by directed runs: an AXI write whose
+address and data handshakes fall in different cycles (DR-38), the arbiter's order after a
+POLICY write (DR-39), and GRF writes starved by their own thread's reads, which kept FPU and EM
+under 500 per 1,000 cycles (DR-40). The SDCs now derate the macros' hold checks (DR-42), and
+every flow session reads the clock gate's Liberty as the sign-off does, so the ECO's shift-mode
+steps see the gated registers (DR-41). Run r22 (runs/r22_function_faults.rst) lays out that RTL
+and those constraints; no layout of it had finished when this was written. Run r11
+(runs/r11_first_pass.rst) is the only layout that the full sign-off has judged. Run r20's final
+layout (runs/r20_clock_masters.rst), of the RTL before these changes, is the first since r11,
+and the sign-off judged it without its function checks and port audits. Where they stand:
 
 - Routing, DRC and LVS. The ECO now ends by routing every net again from its guides in a
   session of its own (`flow/eco_route.tcl`), as the route stage does, in place of routing the
@@ -43,9 +48,9 @@ sign-off judged it without its function checks and port audits. Where they stand
 - Hold. r20's final layout misses functional hold by 3.9 ps at SS and 0.6 ps at FF (the route
   step's drift on a margin of 5 ps at FF and none at SS; the ECO's hold repairs now keep 10 ps),
   and shift-mode hold on 39 AXI inputs by up to 69.3 ps at SS, which no flow step had repaired.
-  The ECO has two shift-mode hold steps now, but on r20's layout a flow session reads -40.8 ps
-  where the sign-off reads -69.3 ps, since the SDC's mean-arrival reference register comes out
-  differently (cause not found), so these misses may not close.
+  The ECO's two shift-mode hold steps could not see those misses on r20 and r21, because with
+  the scan enable held at 1 the stock Liberty of the clock gate passed no clock to any gated
+  register (DR-41); r22 is the first layout whose steps read the gate as the sign-off does.
 - Slew. 110 pins over 320 ps at SS on r20's final layout, 65 of them gate clones' SE pins (up to
   409 ps); not read further.
 - The sign-off's port audits take about four hours for both modes side by side (sdc passed on
@@ -132,6 +137,7 @@ committed.
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
 | `make bench-threads` | the workload at five, six and seven threads |
+| `make issue-rate` | the workload at five, six and seven threads with six more random programs each (outside CI) |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make check-gds-keepout GDS=...` | no M1 to M5 shape in the north-east keep-out of a GDS |
@@ -155,9 +161,11 @@ no cross-level timing to add.
   373 ps; the ECO's clock step delays the macros' clocks for them, up to 10 ps past the register
   mean.
 - Hold. The functional misses on r20 came from the ECO route's drift (the repairs now keep
-  10 ps). The shift-mode misses on the AXI inputs are repaired by the ECO's two shift steps, but
-  the flow reads them about 28 ps smaller than the sign-off does, since the SDC's mean-arrival
-  reference register comes out differently in its sessions (cause not found).
+  10 ps). The shift-mode misses on the AXI inputs are for the ECO's two shift steps, which now
+  read the clock gate as the sign-off does (DR-41); no layout has yet shown them closed.
+- Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
+  instruction of five source registers 8, against seven; every instruction of up to four
+  registers takes at most seven (design plan, Operand reads and beats).
 - Port skew. Not judged on r20's final layout (the clocks check had not ended when this was
   written); on r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
   mean at SS (58.8 ps allowed), and the ECO's clock step now moves such registers to their
@@ -186,10 +194,11 @@ no cross-level timing to add.
   read of the same thread's even macro, which the block never presents, since a slot is
   dispatched only once its last operand read is done and the new thread issues nothing before
   its r0 write. A bench-side monitor run once over the twelve runs saw no r0 write beside a read
-  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Mutant 10
-  also survives: it lets the FPU queue's write hold act on the first try of a beat that a pop
-  has just moved to the head, which only moves some grants by a cycle, and no bench run judges
-  issue timing that finely. Bench weaknesses: the four-state reset run drives the inputs to 0
+  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Mutant 9
+  also survives (`make function` on commit c181c64): the FPU queue's pop stuck at 0 in the write
+  hold's waited flag, so the hold acts on the first try of a beat that a pop has just moved to
+  the head. That only moves some grants by a cycle, and the specification does not give the
+  write's timing finely enough for the bench to judge it. Bench weaknesses: the four-state reset run drives the inputs to 0
   during reset, fetch_ready never falls in the bench, so no fetch payload is held, and
   write-back delays under four cycles are not observable by the specification's rules, so the
   bench checks only the four-cycle write stall.
