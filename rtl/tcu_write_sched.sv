@@ -46,8 +46,6 @@ module tcu_write_sched
   write_head_t [WRITE_SOURCES-1:0]     plan_head;
   logic [NUM_THREADS-1:0][1:0]         even_kind;
   logic [NUM_THREADS-1:0][1:0]         odd_kind;
-  logic [NUM_THREADS-1:0]              even_waited;
-  logic [NUM_THREADS-1:0]              odd_waited;
   logic [1:0]                          rotate;
   logic [WRITE_SOURCES-1:0][1:0]       waited;
 
@@ -60,8 +58,6 @@ module tcu_write_sched
   logic [WRITE_SOURCES-1:0]            grant;
   logic [NUM_THREADS-1:0][1:0]         even_kind_next;
   logic [NUM_THREADS-1:0][1:0]         odd_kind_next;
-  logic [NUM_THREADS-1:0]              even_waited_next;
-  logic [NUM_THREADS-1:0]              odd_waited_next;
   logic [NUM_THREADS-1:0][1:0]         even_src_next;
   logic [NUM_THREADS-1:0][1:0]         odd_src_next;
   logic [NUM_THREADS-1:0][5:0]         even_addr_next;
@@ -129,8 +125,6 @@ module tcu_write_sched
     for (int t = 0; t < NUM_THREADS; t++) begin
       even_kind_next[t]   = WRITE_IDLE;
       odd_kind_next[t]    = WRITE_IDLE;
-      even_waited_next[t] = 1'b0;
-      odd_waited_next[t]  = 1'b0;
       even_src_next[t]    = '0;
       odd_src_next[t]     = '0;
       even_addr_next[t]   = '0;
@@ -139,12 +133,10 @@ module tcu_write_sched
         if (grant[s] && needs_macro[s] && candidate[s].thread == THREAD_BITS'(t)) begin
           if (candidate[s].grf_register[0]) begin
             odd_kind_next[t]    = candidate_kind[s];
-            odd_waited_next[t]  = ~pop[s];
             odd_src_next[t]     = 2'(s);
             odd_addr_next[t]    = candidate[s].grf_register[6:1];
           end else begin
             even_kind_next[t]   = candidate_kind[s];
-            even_waited_next[t] = ~pop[s];
             even_src_next[t]    = 2'(s);
             even_addr_next[t]   = candidate[s].grf_register[6:1];
           end
@@ -173,8 +165,6 @@ module tcu_write_sched
       plan_valid  <= '0;
       even_kind   <= '0;
       odd_kind    <= '0;
-      even_waited <= '0;
-      odd_waited  <= '0;
       rotate      <= '0;
       waited      <= '0;
       write_stall <= '0;
@@ -183,8 +173,6 @@ module tcu_write_sched
       plan_valid  <= grant;
       even_kind   <= even_kind_next;
       odd_kind    <= odd_kind_next;
-      even_waited <= even_waited_next;
-      odd_waited  <= odd_waited_next;
       rotate      <= rotate + 1'b1;
       write_stall <= write_stall_next;
       rmw_hold    <= rmw_hold_next;
@@ -206,9 +194,9 @@ module tcu_write_sched
     wr_odd_addr  <= odd_addr_next;
   end
 
-  // Drop a planned write that meets a read of its thread. A write planned from a head that was
-  // already there (not popped into place in the cycle before) has waited a cycle or more, and
-  // its drop holds the thread's grant. The hold is a few gates after registers, well ahead of
+  // Drop a planned write that meets a read of its thread. A write whose beat was already at its
+  // queue head in the cycle before (waited not cleared by a pop) holds the thread's grant when
+  // it is dropped. The hold is a few gates after registers, well ahead of
   // the scoreboard's overlap check on the grant path.
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
@@ -220,7 +208,7 @@ module tcu_write_sched
                 || (odd_kind[t] == WRITE_RMW_READ && (rd_even[t] || rd_odd[t]));
       wr_even_kind[t] = even_drop ? WRITE_IDLE : even_kind[t];
       wr_odd_kind[t]  = odd_drop ? WRITE_IDLE : odd_kind[t];
-      write_hold[t]   = (even_drop & even_waited[t]) | (odd_drop & odd_waited[t]);
+      write_hold[t]   = (even_drop & |waited[wr_even_src[t]]) | (odd_drop & |waited[wr_odd_src[t]]);
     end
   end
 
