@@ -194,11 +194,7 @@ no cross-level timing to add.
   read of the same thread's even macro, which the block never presents, since a slot is
   dispatched only once its last operand read is done and the new thread issues nothing before
   its r0 write. A bench-side monitor run once over the twelve runs saw no r0 write beside a read
-  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Mutant 9
-  also survives (`make function` on commit c181c64): the FPU queue's pop stuck at 0 in the write
-  hold's waited flag, so the hold acts on the first try of a beat that a pop has just moved to
-  the head. That only moves some grants by a cycle, and the specification does not give the
-  write's timing finely enough for the bench to judge it. Bench weaknesses: the four-state reset run drives the inputs to 0
+  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Bench weaknesses: the four-state reset run drives the inputs to 0
   during reset, fetch_ready never falls in the bench, so no fetch payload is held, and
   write-back delays under four cycles are not observable by the specification's rules, so the
   bench checks only the four-cycle write stall.
