@@ -72,7 +72,7 @@ measured and by which run and commit.
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 110 pins over on r20's final layout (up to 409 ps), 65 of them gate clones' SE pins; 1,580 on r11's | r20 (ECO of 52e1adf), r11 (916507a) |
 | SLVT share | at most 35% of cells | 2,691 of 135,733 cells (1.98%) on the final database, fillers left out | r11 (916507a) |
-| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.44% with the port-register change (within 0.5 of 52%) | r9, `make ci` on 636d69f |
+| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%) | r9, r22 (ce86946) |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
 | routing | no DRC marker | r20's final layout: the router ended its ECO route with no marker after iteration 13, and the sign-off's routing, drc (132 of 660 windows) and lvs checks passed every item of their own; r21's route stage ended with no marker after iteration 13; r11's final layout had 7,550 router markers and 403 deck markers | r20 (ECO of 52e1adf), r21 (1f90ab3), r11 (916507a) |
@@ -194,8 +194,8 @@ no cross-level timing to add.
   read of the same thread's even macro, which the block never presents, since a slot is
   dispatched only once its last operand read is done and the new thread issues nothing before
   its r0 write. A bench-side monitor run once over the twelve runs saw no r0 write beside a read
-  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Bench weaknesses: the four-state reset run drives the inputs to 0
-  during reset, fetch_ready never falls in the bench, so no fetch payload is held, and
+  of its thread, and the sign-off's prover did not decide it, so it stays a survivor. Bench
+  weaknesses: the four-state reset run drives the inputs to 0 during reset, fetch_ready never falls in the bench, so no fetch payload is held, and
   write-back delays under four cycles are not observable by the specification's rules, so the
   bench checks only the four-cycle write stall.
 - `scripts/check_floorplan.tcl` cannot read detailed-routed wires (its keep-out routing item
