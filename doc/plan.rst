@@ -256,8 +256,8 @@ of its queue for a cycle or more and is dropped therefore raises ``write_hold``
 for its thread in the same cycle, and the thread gets no grant then. Its reads
 of the next cycle can only be the rest of its current instruction, so the retry
 usually goes through while another thread takes the grant. ``write_hold`` comes
-from the plan registers and the sequencers' read registers through a few gates,
-and it joins the ready term beside ``write_stall``. A source that has waited
+from the plan registers, the source's count of cycles at its queue head and the
+sequencers' read registers through a few gates, and it joins the ready term beside ``write_stall``. A source that has waited
 four cycles or more still raises the registered ``write_stall``, and its thread
 gets no grant until the write has drained, which covers a send that reads one
 macro for many cycles.
