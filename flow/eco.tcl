@@ -409,7 +409,8 @@ if {$step eq "clock"} {
     trim_macro_clocks
     rehang_late_port_registers
 } elseif {$step eq "hold"} {
-    repair_hold $hold_margin 1.0
+    # At 1% the repair stopped at its cap on run r21 (3,468 buffers, -5.0 ps left at FF).
+    repair_hold $hold_margin 2.0
 } elseif {$shift_step} {
     repair_shift_hold $hold_margin 0.5
 } else {

@@ -38,3 +38,21 @@ in the tree stage (r21: 9,965):
     [INFO DRT-0199]   Number of violations = 35661.
 
 The router's first two iterations match r21's (100,237 and 35,761).
+
+Outline start
+-------------
+
+With the write hold's first form, twelve flags loaded from the queues' pops at
+plan time, synthesis started the outline at 52.50% (14,428.0 um2 of cells,
+r22a's RTL 14,373.1), and ``make ci`` on a clean clone failed:
+
+.. code-block:: text
+
+    FAIL  utilization/start: 52.50% at the floorplan, target 52.0% within 0.5
+
+The flags repeat what each source's count of cycles at its queue head already
+says one cycle later, so the hold now reads that count at the planned write's
+source. The workload's counts are identical at five, six and seven threads for
+the default program and seeds 1 and 2, and synthesis starts at 52.48%
+(14,413.4 um2). The first start of r22 was stopped in the tree stage and the
+run began again from synthesis.
