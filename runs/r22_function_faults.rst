@@ -56,3 +56,35 @@ source. The workload's counts are identical at five, six and seven threads for
 the default program and seeds 1 and 2, and synthesis starts at 52.48%
 (14,413.4 um2). The first start of r22 was stopped in the tree stage and the
 run began again from synthesis.
+
+Tree stage and global route
+---------------------------
+
+.. code-block:: text
+
+    floorplan      cells 107471  std area   14413.4  utilization 52.48%
+    cts_tree setup WNS    -0.2 TNS      -0.3 ps (slow)  skew 183.6 ps  latency 424.3 ps  setup repair cells 208  SLVT 0.5% of 130936  594 s
+    cts      hold WNS     4.7 TNS       0.0 ps (fast)  skew -114.3 ps  latency 260.8 ps  hold buffers 8708  cells 144731  1078 s
+    [INFO FLW-0051] global route: overflow 0, setup WNS -1.6 ps, TNS -3.7 ps (slow)
+
+The tree stage's hold repair works against the macros' derated hold time now
+and still needs fewer buffers than r21's (8,708 against 9,965); the count
+scatters between runs of nearly the same netlist (r22a: 10,465).
+
+Shift-mode hold as the flow now sees it
+---------------------------------------
+
+A session on the tree stage's database (placement estimates, the shift SDC
+read after the parasitics, one corner each, the clock gate read as the sign-off
+reads it) finds the shift-mode hold misses that the sign-off measured on r20,
+where a flow session of the old libraries read -40.8 ps at SS:
+
+.. code-block:: text
+
+    corner  worst hold  TNS         endpoints
+    FF      -52.4 ps    -1,555.5 ps 40
+    SS      -71.8 ps    -1,908.2 ps 39
+
+Thirty-two of the endpoints are the AXI slave's registers (address, data,
+strobes and its state), five the send stage's output registers and two the r0
+buffer's. These are what the ECO's two shift steps now see and repair.

@@ -38,7 +38,8 @@ hold at SS on the final layout (hold at FF -0.6 ps, shift-mode hold at SS
 and cells of the final database. Run r21's hold figure, area and cells are the
 tree stage's after its repair. Its ECO row has the setup step's figures (the
 route stage's extraction, new nets estimated), before the ECO's route step,
-and the hold step's FF figure.
+and the hold step's FF figure. Run r22's hold figure, area and cells are the
+tree stage's after its repair.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -75,6 +76,9 @@ r21   ABC delay target, route      global route -1.0     -2.7      +4.9   0     
       selects per slice
 r21   ECO: shift-mode hold,        ECO setup    -0.8     -0.8      -5.0   n/a       n/a    19,929     149,933
       10 ps hold margins
+r22   AXI split writes, POLICY     global route -1.6     -3.7      +4.7   0         n/a    19,579     144,731
+      order, write hold, macro
+      hold derate, gate Liberty
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
