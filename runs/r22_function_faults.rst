@@ -88,3 +88,25 @@ where a flow session of the old libraries read -40.8 ps at SS:
 Thirty-two of the endpoints are the AXI slave's registers (address, data,
 strobes and its state), five the send stage's output registers and two the r0
 buffer's. These are what the ECO's two shift steps now see and repair.
+
+Detailed route
+--------------
+
+The router ended with no marker after iteration 14 (4,040 s), with no antenna
+violation. Setup on the routed extraction before the ECO is close to r21's
+(-55.2 ps, -1,329.5 ps TNS), again led by the macros' write data (DR-26):
+
+.. code-block:: text
+
+    markers by iteration: 98,989 35,063 32,531 4,215 889 263 107 55 23 15 9 8 8 0
+    route    setup WNS   -56.5 TNS   -1585.1 ps (slow)  overflow 0  DRC 0  antenna nets 0  SLVT 0.9% of 139885  4028 s  (extracted)
+    [INFO FLW-0100] g_thread[0].u_grf_bank.u_even.u_ram/clk at 373.8 ps (register mean 417.6), write slack -56.5, read slack 213.0 ps
+
+Eleven of the twelve macros have write slack below zero on the route stage's
+extraction (-4.6 to -56.5 ps) and read slack of 213 ps or more, which is the
+room the ECO's clock step trims from. The ECO was in its clock step when this
+was written; its hold, shift and setup steps, its route step, the final layout
+and the sign-off have not run on r22.
+
+.. image:: r22_routed.png
+   :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them

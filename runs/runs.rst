@@ -38,8 +38,9 @@ hold at SS on the final layout (hold at FF -0.6 ps, shift-mode hold at SS
 and cells of the final database. Run r21's hold figure, area and cells are the
 tree stage's after its repair. Its ECO row has the setup step's figures (the
 route stage's extraction, new nets estimated), before the ECO's route step,
-and the hold step's FF figure. Run r22's hold figure, area and cells are the
-tree stage's after its repair.
+and the hold step's FF figure. Run r22's first row has the tree stage's hold
+figure, area and cells after its repair; its route row has setup on the
+extraction of the routed layout before the ECO, and the route stage's area and cells.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -79,6 +80,7 @@ r21   ECO: shift-mode hold,        ECO setup    -0.8     -0.8      -5.0   n/a   
 r22   AXI split writes, POLICY     global route -1.6     -3.7      +4.7   0         n/a    19,579     144,731
       order, write hold, macro
       hold derate, gate Liberty
+r22   route stage                  detail route -56.5    -1,585.1  n/a    0         0      19,609     144,960
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
