@@ -104,9 +104,17 @@ violation. Setup on the routed extraction before the ECO is close to r21's
 
 Eleven of the twelve macros have write slack below zero on the route stage's
 extraction (-4.6 to -56.5 ps) and read slack of 213 ps or more, which is the
-room the ECO's clock step trims from. The ECO was in its clock step when this
-was written; its hold, shift and setup steps, its route step, the final layout
-and the sign-off have not run on r22.
+room the ECO's clock step trims from. The clock step took setup to -10.7 ps
+(estimated on the moved nets) and moved no port register:
+
+.. code-block:: text
+
+    [INFO FLW-0106] 0 port registers moved; worst now 21.6 ps after the mean
+    eco_clock setup WNS   -10.7 TNS     -21.7 ps (slow, estimated)  changed cells 11  nets unrouted 22  655 s
+    [INFO FLW-0080] hold before: WNS -25.5 TNS -890.2 ps (extracted, new nets estimated), 107 electrical, 0 DRC markers from the route stage
+
+The ECO's hold step was running when this was written; its shift and setup
+steps, its route step, the final layout and the sign-off have not run on r22.
 
 .. image:: r22_routed.png
    :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them

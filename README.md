@@ -21,8 +21,9 @@ under 500 per 1,000 cycles (DR-40). The SDCs now derate the macros' hold checks 
 every flow session reads the clock gate's Liberty as the sign-off does, so the ECO's shift-mode
 steps see the gated registers (DR-41). Run r22 (runs/r22_function_faults.rst) lays out that RTL
 and those constraints: it routed with no marker after iteration 14, at -56.5 ps of setup on its
-routed extraction before the ECO, led by the macros' write data (DR-26), and its ECO, final
-layout and sign-off had not run when this was written. Run r11
+routed extraction before the ECO, led by the macros' write data (DR-26). Its ECO was in the hold
+step when this was written (after the clock step, -10.7 ps estimated), and no final layout or
+sign-off of it exists. Run r11
 (runs/r11_first_pass.rst) is the only layout that the full sign-off has judged. Run r20's final
 layout (runs/r20_clock_masters.rst), of the RTL before these changes, is the first since r11,
 and the sign-off judged it without its function checks and port audits. Where they stand:
