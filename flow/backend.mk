@@ -51,9 +51,31 @@ eco: route
 	scripts/stage.sh eco $(FLOW_DIR)/eco.odb flow/eco_route.tcl flow/route_layers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco_setup.sha256 -- $(RUN_OPENROAD) flow/eco_route.tcl
 
-finish: eco
-	scripts/stage.sh final $(FLOW_DIR)/final.odb flow/finish.tcl $(PLACE_SETUP) $(STAMPS)/eco.sha256 \
-	    -- $(RUN_OPENROAD) flow/finish.tcl
+# Second ECO round on the routed ECO layout
+# The first round's route step is measured on its own extraction. Its hold step runs again on
+# that extraction at the fast corner, and flow/eco_split.tcl then gives the loads of each net
+# that misses slew there buffers of their own by location; every net is routed again from its
+# guides. Both work in a folder of their own, where the route stage's extraction and DRC
+# report, which the hold step reads, are the first round's.
+ECO2_DIR := $(FLOW_DIR)/eco2
+ECO2_ENV  = FLOW_DIR=$(ECO2_DIR)
+.PHONY: eco2
+eco2: eco
+	mkdir -p $(ECO2_DIR)/reports
+	ln -sfn ../eco.odb $(ECO2_DIR)/eco_clock.odb
+	ln -sfn ../eco.spef $(ECO2_DIR)/route.spef
+	ln -sfn ../../reports/eco.drc.rpt $(ECO2_DIR)/reports/route.drc.rpt
+	$(ECO2_ENV) ECO_STEP=hold scripts/stage.sh eco2_hold $(ECO2_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl flow/port_registers.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
+	$(ECO2_ENV) scripts/stage.sh eco2_split $(ECO2_DIR)/eco_setup.odb flow/eco_split.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/eco2_hold.sha256 -- $(RUN_OPENROAD) flow/eco_split.tcl
+	$(ECO2_ENV) scripts/stage.sh eco2 $(ECO2_DIR)/eco.odb flow/eco_route.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco2_split.sha256 -- $(RUN_OPENROAD) flow/eco_route.tcl
+
+finish: eco2
+	FINISH_INPUT=$(ECO2_DIR)/eco.odb scripts/stage.sh final $(FLOW_DIR)/final.odb flow/finish.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco2.sha256 -- $(RUN_OPENROAD) flow/finish.tcl
 
 # GDS
 # KLayout reads the DEF with the seven-layer technology and the cell LEFs, and the cells' GDS

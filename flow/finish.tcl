@@ -9,7 +9,9 @@ set start_time [clock seconds]
 set reports $flow_dir/reports
 
 read_libraries
-read_db $flow_dir/eco.odb
+# The last ECO round's routed database; a trial layout finishes the ECO folder's own.
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$flow_dir/eco.odb"}]
+read_db $input
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_layer_parasitics

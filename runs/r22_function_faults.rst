@@ -113,8 +113,104 @@ room the ECO's clock step trims from. The clock step took setup to -10.7 ps
     eco_clock setup WNS   -10.7 TNS     -21.7 ps (slow, estimated)  changed cells 11  nets unrouted 22  655 s
     [INFO FLW-0080] hold before: WNS -25.5 TNS -890.2 ps (extracted, new nets estimated), 107 electrical, 0 DRC markers from the route stage
 
-The ECO's hold step was running when this was written; its shift and setup
-steps, its route step, the final layout and the sign-off have not run on r22.
+ECO: hold, shift, setup and route
+---------------------------------
+
+.. code-block:: text
+
+    hold before: WNS -25.5 TNS -890.2 ps (extracted, new nets estimated), 107 electrical
+    eco_hold hold WNS     1.1 TNS       0.0 ps (fast, estimated)  changed cells 6339  nets unrouted 12606  840 s
+    shift_fast before: WNS -47.1 TNS -1530.1 ps (extracted, new nets estimated)
+    eco_shift_fast hold WNS     6.3 TNS       0.0 ps (shift mode, fast, estimated)  changed cells 294  nets unrouted 515  344 s
+    shift_slow before: WNS 11.2 TNS 0.0 ps (extracted, new nets estimated)
+    eco_shift_slow hold WNS    11.2 TNS       0.0 ps (shift mode, slow, estimated)  changed cells 0  nets unrouted 0  381 s
+    setup before: WNS -10.7 TNS -22.5 ps (extracted, new nets estimated), 268 electrical
+    eco_setup setup WNS    -0.8 TNS      -1.3 ps, hold WNS    11.4 ps (slow, estimated)  electrical 51  changed cells 55  nets unwired 137271  706 s
+    markers by iteration: 101,636 35,554 32,442 4,160 760 216 90 34 27 27 11 10 10 0
+    eco      setup WNS   -34.1 TNS     -96.3 ps, hold WNS    11.1 ps (slow)  electrical 41  DRC 0  antenna nets 0  SLVT 0.8% of 146580  4223 s  (extracted)
+
+The hold step inserted 3,046 buffers at FF (within its 2% cap). The shift
+steps are the first on any run to see the shift-mode misses at the AXI slave's
+registers: the fast one repaired them with 294 cells, and the slow one found
+nothing left under its 10 ps margin. The setup step's repair_design inserted
+51 buffers in 48 nets, and its timing repair swapped four cells to SLVT. The
+route step ended with no marker after iteration 14 (70 minutes), and on its
+extraction setup fell from -0.8 ps (estimated) to -34.1 ps.
+
+Sign-off of the first final layout
+----------------------------------
+
+``make gds`` finished the layout and ``make handoff`` wrote its views; the
+sign-off then ran without the port audits (clocks, sdc, constrained,
+exceptions), the rebuilt views and the record, with
+``--only lock,design,size,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,levels,goals``
+(``-j 8``, 2,062 s):
+
+.. code-block:: text
+
+    PASS  lock, size, placement, structure, design, bench (16 of 16), coverage, grid,
+          crossings, equiv, mutants (survivor 102 only), gatesim (24 of 24), lvs, macros,
+          power (130.28 mW), rtl, ir, parasitics, corners, drc (132 of 660 windows), routing
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 41 pins over; worst _202355_/B 0.4949 ns (at most 0.32)
+            (38 at TT, 45 at FF; the same in the shift mode)
+    OPEN  slack        39 of 42 items passed
+            fail setup/func/SS: -0.034074 ns, u_datapath.u_msg_queue.read_select[1]$_SDFFE_PN0P_/QN
+                 to g_thread[3].u_grf_bank.u_even.u_ram/wd_in[175]; 6 of 46360 endpoints miss, by 0.09631 ns in all
+            fail hold/func/FF: -0.004472 ns, dispatch_data[70] to u_datapath.u_r0_buffer.data[70]$_DFFE_PN_/D;
+                 3 of 46360 endpoints miss
+            fail hold/shift/FF: -0.004239 ns, the same port input; 3 of 46374 endpoints miss
+    OPEN  goals        12 of 13 items passed; bench_operand_latency_cycles 11 (at most 7)
+    N/A   frozen, antenna, levels
+
+Shift-mode hold at SS and TT, which missed by up to 69.3 ps on r20's final
+layout, passes; at FF only the three functional port misses remain. The
+setup misses and most of the slew misses come from two nets that the setup
+step's repair_design built, ``net72239`` (driven by ``wire72249``, a BUFx24
+at x = 44.7 um) and ``net72238`` (driven by ``load_slew72248``, a BUFx16f at
+x = 151.2 um). Each has eleven loads, five or six beside each macro column,
+105 um apart. The extraction gives ``net72239`` 46.1 fF and 8.6 kOhm in 185
+segments, about twice the resistance of the placement estimate (32 Ohm/um)
+over that span, so its far loads see up to 495 ps of slew, and the
+AO21x1 behind one of them takes 260 ps on the worst path, which ends at a
+macro's write data. The setup step judged those nets by the estimate.
+
+Second ECO round
+----------------
+
+The second round (``make eco2``, before the finish stage) works in
+``build/flow/eco2`` on the first round's routed layout, with that layout's
+extraction and DRC report where the ECO's steps read the route stage's. Its
+hold step is the ECO's own, unchanged:
+
+.. code-block:: text
+
+    hold before: WNS -4.5 TNS -8.5 ps (extracted, new nets estimated), 45 electrical
+    eco_hold hold WNS     3.5 TNS       0.0 ps (fast, estimated)  changed cells 619  nets unrouted 1233  447 s
+
+The ECO's setup step, also run unchanged on that extraction, did not help,
+and its result was not routed: its repair_design judges nets by their
+placement estimate and found 6 slew misses where the extraction has 41, and
+its timing repair swapped five cells to SLVT and left -37.4 ps (estimated).
+In its place a step of its own (``flow/eco_split.tcl``) takes every net with a
+pin over the slew limit on the extraction and gives each group of nearby loads
+(one group for every 40 um of the loads' extent, at least two) a BUFx4 beside
+them:
+
+.. code-block:: text
+
+    before: 41 pins over the slew limit on 6 nets, setup WNS -34.1 ps (extracted, new nets estimated)
+    net72239: 11 loads over 118.4 um, 3 buffers
+    net72238: 11 loads over 118.4 um, 3 buffers
+    net56134: 77 loads over 77.5 um, 2 buffers
+    net72271: 23 loads over 151.3 um, 4 buffers
+    net46388: 12 loads over 96.9 um, 3 buffers
+    net56003: 33 loads over 92.9 um, 3 buffers
+    eco_split setup WNS   -19.7 TNS     -62.2 ps, hold WNS    11.1 ps (slow, estimated)  slew pins 41 before, 0 after  nets split 6  buffers 18  nets unwired 149819  395 s
+
+What is left on the estimate are five write inputs of thread 0's even macro
+(-19.7 to -5.2 ps), which the first round's extraction also showed behind the
+thread 3 path; the split step does not repair setup.
 
 .. image:: r22_routed.png
    :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them
