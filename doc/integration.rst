@@ -8,9 +8,9 @@ in the interface specification and the block's inside in the design plan.
 This guide covers what the top needs from the layout, and it repeats neither.
 
 The block is not signed off. The views described here come from the final
-layout of run r11, the latest complete layout, which still misses setup at
-SS, hold at every corner, the port skew limit, the deck's DRC and LVS (see
-Open items). They serve for floorplanning, grid planning and early timing of
+layout of run r22, the latest complete layout, which still misses setup at
+SS by 11.2 ps and slew at SS on 16 pins, and whose port skew and port
+audits have not been judged (see Open items). They serve for floorplanning, grid planning and early timing of
 the top, and they will be built again from the signed-off layout. Every
 figure below names the run it was measured on. A figure that is not marked as
 measured is a planned value or a limit.
@@ -341,10 +341,9 @@ the top should close hold on every path into and out of the TCU with at least
 6 ps of margin when it times with the models, or time the TCU flat with
 ``tcu.v`` and ``tcu.spef`` at sign-off.
 
-The block also misses hold from some of its own inputs. In the sign-off
-timing of run r11 at SS, 164 of the 2,418 hold misses in func mode start at
-input ports, 141 of them at ``dispatch_data``. The models show these as hold
-times that the top must meet, until the block is fixed.
+Hold from the block's own inputs is met on the final layout of run r22 at
+every corner in both modes; on run r11 164 of the 2,418 hold misses in func
+mode at SS started at input ports.
 
 Scan
 ----
@@ -361,25 +360,25 @@ in simulation. The reset synchronizer stages are not on the chains.
 Open items
 ----------
 
-These results of run r11 concern the top.
+These results of run r22's final layout concern the top (sign-off without
+its port audits, runs/r22_function_faults.rst).
 
 ================================== ==============================================
-Item                               State on the final layout of run r11
+Item                               State on the final layout of run r22
 ================================== ==============================================
-setup                              WNS -85.3 ps at SS in func mode, on the GRF
+setup                              WNS -11.2 ps at SS in func mode, on the GRF
                                    macros' write data, inside the block
-hold                               misses at every corner in both modes, up to
-                                   -73.7 ps (shift, SS) in the sign-off run
-port skew                          93.5 ps at SS against 58.8 ps; 50.3 ps on
-                                   run r14's tree database with the port
-                                   registers on the ungated clock
-deck DRC                           403 markers on ten rules, around x = 131 to
-                                   156 um, y = 90 to 160 um
-LVS                                384 shorts, VDD to VSS among them
-slew                               over 320 ps on 1,580 pins at SS
+hold                               met in both modes at SS, TT and FF
+port skew                          not judged on r22; 93.5 ps at SS against
+                                   58.8 ps on run r11, 50.3 ps on run r14's tree
+                                   database with the port registers on the
+                                   ungated clock
+slew                               over 320 ps on 16 pins at SS, by at most
+                                   7.6 ps
 supply feed                        drop measured only with the M7 straps held at
-                                   the supply along their length, or fed at their
-                                   ends (14.0% on VDD, 14.2% on VSS)
+                                   the supply along their length (run r11), or
+                                   fed at their ends (14.0% on VDD, 14.2% on
+                                   VSS, run r11)
 ================================== ==============================================
 
 Some figures rest on the GRF macro's Liberty view, which exists for the

@@ -212,5 +212,54 @@ What is left on the estimate are five write inputs of thread 0's even macro
 (-19.7 to -5.2 ps), which the first round's extraction also showed behind the
 thread 3 path; the split step does not repair setup.
 
+The second round's route ended with no marker after iteration 14 (72
+minutes), with no antenna violation:
+
+.. code-block:: text
+
+    markers by iteration: 101,271 36,169 32,218 4,288 976 258 86 39 30 30 14 13 13 0
+    eco      setup WNS   -11.2 TNS     -27.8 ps, hold WNS    11.5 ps (slow)  electrical 16  DRC 0  antenna nets 0  SLVT 0.8% of 147217  4320 s  (extracted)
+
+Sixteen pins still miss slew on its extraction, by at most 7.6 ps (327.6 ps
+at SS), none of them on the split nets.
+
+Sign-off of the final layout
+----------------------------
+
+``make gds`` finished the layout, ``make handoff`` wrote its views (committed
+in ``views/``), and the sign-off ran with the same ``--only`` list as on the
+first round (``-j 8``, ``--out build/signoff/r22b``, 2,344 s, beside the
+handoff sessions):
+
+.. code-block:: text
+
+    PASS  lock, size, placement, structure, design, bench (16 of 16), coverage, grid,
+          crossings, equiv, mutants (survivor 102 only), macros, gatesim (24 of 24), lvs,
+          rtl, power (130.41 mW), parasitics, corners, drc (132 of 660 windows), ir, routing
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 16 pins over; worst _171275_/A1 0.3276 ns (at most 0.32)
+            fail slew/shift/SS: 16 pins over; the same pins
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.011189 ns, u_datapath.u_fpu_queue.read_select[0]$_SDFFE_PN1P_/QN
+                 to g_thread[0].u_grf_bank.u_even.u_ram/wd_in[80]; 5 of 46360 endpoints miss, by 0.02781 ns in all
+    OPEN  goals        12 of 13 items passed; bench_operand_latency_cycles 11 (at most 7)
+    N/A   frozen, antenna, levels
+    figures: cell_area_um2=20008 power_mw=130.41 setup_slack_ns=-0.011189 hold_slack_ns=0.002784
+    SIGNOFF PARTIAL tcu (not signed off): 21 passed; open: slack, electrical, goals;
+        not applicable: frozen, antenna, levels; not run: clocks, sdc, constrained, exceptions,
+        rebuilt, faults, record
+
+Hold is met in both modes at every corner (worst +2.8 ps), static drop is
+0.47% on VDD and 0.52% on VSS. The five setup misses are thread 0's even
+macro's write data (DR-26), which the first round's extraction also showed;
+the ECO's clock step delays a macro's clock only up to 10 ps after the
+register mean. The rebuilt check ran by itself once the new views were
+committed (``--only rebuilt``, ``--out build/signoff/r22b_rebuilt``) and passed
+8 of 8. The port audits (clocks, sdc, constrained, exceptions) and the record
+did not run.
+
+.. image:: r22_final.png
+   :alt: Run r22's final layout after the second ECO round: macro columns at the west and east edges, signal wires and supply straps between them
+
 .. image:: r22_routed.png
    :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them

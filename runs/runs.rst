@@ -41,6 +41,9 @@ route stage's extraction, new nets estimated), before the ECO's route step,
 and the hold step's FF figure. Run r22's first row has the tree stage's hold
 figure, area and cells after its repair; its route row has setup on the
 extraction of the routed layout before the ECO, and the route stage's area and cells.
+Its ECO rows have the sign-off's setup at SS and hold at FF on the final layout of each
+round, the router's markers at the end of the round's route step, and the sign-off's cell
+area and placed cells.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -81,6 +84,9 @@ r22   AXI split writes, POLICY     global route -1.6     -3.7      +4.7   0     
       order, write hold, macro
       hold derate, gate Liberty
 r22   route stage                  detail route -56.5    -1,585.1  n/a    0         0      19,609     144,960
+r22   ECO, first round             GDS          -34.1    -96.3     -4.5   n/a       0      19,961     146,610
+r22   ECO second round: hold,      GDS          -11.2    -27.8     +2.8   n/a       0      20,008     147,247
+      slew split by location
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,

@@ -7,81 +7,63 @@ a scoreboard of eight results in flight and sixteen send tokens, and a 4 KB regi
 two `fakeram7_64x256` macros, so the block carries twelve macros. It is hardened on ASAP7 cut to
 metal M1 to M7 and runs at 850 MHz (1,176 ps).
 
-![TCU final layout, run r20 after its ECO (make gds): macro columns at the west and east edges, supply straps and signal wires between them](runs/r20_eco_final.png)
+![TCU final layout, run r22 after its second ECO round (make gds): macro columns at the west and east edges, supply straps and signal wires between them](runs/r22_final.png)
 
 The block is **not signed off**. The RTL was frozen at commit 9718a5f and changed after the
 freeze for the review's findings: the read bus order of DR-25 (commit 312dc56), the port
 registers of DR-24 on the ungated clock (commits 2d9986e and 636d69f), the r0 buffer's port
 registers loading on the buffer's own full flag (DR-24, commit e9772b9), and the GRF banks'
 read route decoded ahead of one select register per destination, macro and 32-bit slice
-(DR-25, run r21). It changed again for three faults found by directed runs: an AXI write whose
-address and data handshakes fall in different cycles (DR-38), the arbiter's order after a
-POLICY write (DR-39), and GRF writes starved by their own thread's reads, which kept FPU and EM
-under 500 per 1,000 cycles (DR-40). The SDCs now derate the macros' hold checks (DR-42), and
-every flow session reads the clock gate's Liberty as the sign-off does, so the ECO's shift-mode
-steps see the gated registers (DR-41). Run r22 (runs/r22_function_faults.rst) lays out that RTL
-and those constraints: it routed with no marker after iteration 14, at -56.5 ps of setup on its
-routed extraction before the ECO, led by the macros' write data (DR-26). Its ECO was in the hold
-step when this was written (after the clock step, -10.7 ps estimated), and no final layout or
-sign-off of it exists. Run r11
-(runs/r11_first_pass.rst) is the only layout that the full sign-off has judged. Run r20's final
-layout (runs/r20_clock_masters.rst), of the RTL before these changes, is the first since r11,
-and the sign-off judged it without its function checks and port audits. Where they stand:
+(DR-25). It changed again for three faults found by directed runs: an AXI write whose address
+and data handshakes fall in different cycles (DR-38), the arbiter's order after a POLICY write
+(DR-39), and GRF writes starved by their own thread's reads, which kept FPU and EM under 500 per
+1,000 cycles (DR-40). The SDCs derate the macros' hold checks (DR-42), and every flow session
+reads the clock gate's Liberty as the sign-off does, so the ECO's shift-mode steps see the gated
+registers (DR-41).
 
-- Routing, DRC and LVS. The ECO now ends by routing every net again from its guides in a
-  session of its own (`flow/eco_route.tcl`), as the route stage does, in place of routing the
-  changed nets over the kept wires, which no run since r11 had ended clean. On r20 the router
-  ended with no marker after iteration 13 (43.5 minutes), and on the finished layout the
-  sign-off's routing, drc (132 of 660 windows), lvs, placement, grid, macros, structure and
-  equiv checks passed every item of their own, so the pending rows of routing, drc and lvs are
-  gone; r21's final
-  layout has not been judged.
-- Setup at SS. r20's final layout misses by 29.4 ps on 458 endpoints (TNS -5.5 ns): thread 0's
-  read route select into the FPU stage, and 270 operand sequencer endpoints launched from thread
-  5's instruction buffer registers on a late clock branch (518 ps against a capture at 361 ps).
-  Run r21 (runs/r21_abc_target.rst) takes the route select's decoder off the read path; with a
-  fixed ABC delay target it starts the outline at 52.41%, and it reaches the tree stage at
-  -0.7 ps (r20: -16.0 ps) and global route at -1.0 ps (r20: -4.9 ps).
-  It routed with no marker after iteration 13 and misses by -55.2 ps on its routed extraction
-  before the ECO (TNS -1.3 ns; r20 -87.9 ps and -10.7 ns), now led by the macros' write data
-  from the return queues (DR-26), which the ECO's clock step trims.
-  After its ECO's setup step r21 reads -0.8 ps (the route stage's extraction, new nets
-  estimated); the ECO's route step had not ended when this was written, so r21 has no final
-  layout yet.
-- Hold. r20's final layout misses functional hold by 3.9 ps at SS and 0.6 ps at FF (the route
-  step's drift on a margin of 5 ps at FF and none at SS; the ECO's hold repairs now keep 10 ps),
-  and shift-mode hold on 39 AXI inputs by up to 69.3 ps at SS, which no flow step had repaired.
-  The ECO's two shift-mode hold steps could not see those misses on r20 and r21, because with
-  the scan enable held at 1 the stock Liberty of the clock gate passed no clock to any gated
-  register (DR-41); r22 is the first layout whose steps read the gate as the sign-off does.
-- Slew. 110 pins over 320 ps at SS on r20's final layout, 65 of them gate clones' SE pins (up to
-  409 ps); not read further.
-- The sign-off's port audits take about four hours for both modes side by side (sdc passed on
-  r14's routed layout, 14,321 s), so a full `make signoff` starts first thing in a session on a
-  layout built before.
+Run r22 (runs/r22_function_faults.rst, RTL of commit ce86946) lays out that RTL with those
+constraints and that flow; its final layout is the one that `make gds` builds at commit
+d5177ec. The sign-off judged it without its port audits (clocks, sdc, constrained,
+exceptions), which take about four hours for both modes, and without
+the record (`signoff run signoff/tcu.toml --only` with every other check, `--out
+build/signoff/r22b`): SIGNOFF PARTIAL, 21 checks passed (among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, drc, lvs, power at 130.4 mW, ir and corners), and slack, electrical and goals are open, each on its pending row. The rebuilt check, run by itself once the new views were committed (`--only rebuilt`), passed 8 of 8. No full sign-off of r22 has run; run r11
+(runs/r11_first_pass.rst) is the only layout that the full sign-off has judged. Where r22 stands:
+
+- Routing, DRC and LVS. The ECO routes every net again from its guides in a session of its own
+  (`flow/eco_route.tcl`) in each of its two rounds; the second round's router ended with no
+  marker after iteration 14 (72 minutes), and the sign-off's routing, drc (132 of 660
+  windows) and lvs checks passed every item of their own.
+- Setup at SS. -11.2 ps on 5 endpoints (TNS -27.8 ps), the write data of thread 0's even macro
+  from the FPU return queue's read select (DR-26); the ECO's clock step delays each macro's
+  clock for its write inputs only up to 10 ps past the register mean.
+- Hold. Met in both modes at SS, TT and FF (worst +2.8 ps).
+- Slew. 16 pins over 320 ps at SS, by at most 7.6 ps (327.6 ps), in func and shift; none at TT
+  or FF.
+- Port skew and the port audits are not judged on r22 (open items).
+
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of r20's final layout: WNS -29.4 ps, TNS -5.5 ns on 458 endpoints, led by thread 0's read route select into the FPU stage and the operand sequencers; r21, which takes that decoder off the read path: -0.7 ps after the tree, -1.0 ps at global route, -55.2 ps on its routed extraction before the ECO, led by the macros' write data; r11's final layout: -85.3 ps (runs/runs.rst has every run) | r20 (ECO of 52e1adf), r21 (1f90ab3), r11 (916507a) |
-| hold at FF | 8 ps uncertainty | sign-off of r20's final layout: func FF -0.6 ps (1 endpoint), func SS -3.9 ps (2), shift mode -49.7 ps at FF and -69.3 ps at SS on 39 AXI inputs; r21 after the tree stage's repair: +4.9 ps at FF (estimated); r11's final layout: -35.6 ps on 5,391 endpoints | r20 (ECO of 52e1adf), r21 (1f90ab3), r11 (916507a) |
-| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of r22's final layout: WNS -11.2 ps, TNS -27.8 ps on 5 endpoints, the write data of thread 0's even macro; r22 after its first ECO round -34.1 ps; r11's final layout -85.3 ps (runs/runs.rst has every run) | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
+| hold at FF | 8 ps uncertainty | sign-off of r22's final layout: met in the functional and the shift mode at SS, TT and FF (worst +2.8 ps); r22 after its first ECO round -4.5 ps at FF on 3 port inputs; r11's final layout -35.6 ps on 5,391 endpoints | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
+| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | not judged on r22 (the clocks check runs the port audits, which did not run); up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; `make issue-rate` on commit 7d72675 read 499 in 6 of its 21 runs (open items) | bench `test=workload`, `make bench-threads`, `make issue-rate` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
-| slew | 320 ps at SS | 110 pins over on r20's final layout (up to 409 ps), 65 of them gate clones' SE pins; 1,580 on r11's | r20 (ECO of 52e1adf), r11 (916507a) |
-| SLVT share | at most 35% of cells | 2,691 of 135,733 cells (1.98%) on the final database, fillers left out | r11 (916507a) |
+| slew | 320 ps at SS | 16 pins over at SS on r22's final layout (up to 327.6 ps), none at TT or FF; 41 after r22's first ECO round (up to 495 ps); 1,580 on r11's | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
+| SLVT share | at most 35% of cells | 1,220 of 147,217 cells (0.83%) on r22's final database, fillers and taps left out | r22 (RTL ce86946, flow d5177ec) |
 | outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%) | r9, r22 (ce86946) |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
-| routing | no DRC marker | r20's final layout: the router ended its ECO route with no marker after iteration 13, and the sign-off's routing, drc (132 of 660 windows) and lvs checks passed every item of their own; r21's route stage ended with no marker after iteration 13; r11's final layout had 7,550 router markers and 403 deck markers | r20 (ECO of 52e1adf), r21 (1f90ab3), r11 (916507a) |
+| routing | no DRC marker | r22's final layout: the router ended the second ECO round's route with no marker after iteration 14, and the sign-off's routing, drc (132 of 660 windows) and lvs checks passed every item of their own; r11's final layout had 7,550 router markers and 403 deck markers | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | grid share of M6 and M7 tracks | at most 25% | 19.3% and 19.7% on the final database | r11 (916507a) |
-| static IR drop | at most 2.5% per rail | 0.44% on VDD and 0.45% on VSS at 119 mW of workload power (sign-off, ideal supplies on the rails' M7 pins) | r11 (916507a) |
-| placed cells | about 50,000 in the requirements, an estimate; 130,000 to 140,000 in the plan corrected after run r1 (doc/plan.rst, Size estimate) | 135,733 on the final database (127,878 after placement), within the corrected plan; r14: 133,702 after placement, 144,461 after the tree and its hold buffers | r11 (916507a), r14 (2d9986e) |
+| static IR drop | at most 2.5% per rail | 0.47% on VDD and 0.52% on VSS at 130.4 mW of workload power on r22's final layout (sign-off, ideal supplies on the rails' M7 pins) | r22 (RTL ce86946, flow d5177ec) |
+| placed cells | about 50,000 in the requirements, an estimate; 130,000 to 140,000 in the plan corrected after run r1 (doc/plan.rst, Size estimate) | 147,247 placed on r22's final database (sign-off's count), 107,471 at the floorplan and 144,731 after the tree and its hold buffers; r11: 135,733 | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | fill instances | (sign-off run time) | 870,000 plain fillers and a 450 MB final database in r11; 205,017 decaps and fillers before routing in r13 and 203,687 in r14 (304 MB for r11's layout filled the same way) | r11, r13, r14 |
 
 ## RTL freeze
@@ -132,7 +114,7 @@ committed.
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
-| `make cts route eco finish gds` | the back-end stages, each saving its database: clock tree, global and detailed routing (rows filled first), the ECO on the routed database, the final database, netlist and extraction, and the GDS |
+| `make cts route eco eco2 finish gds` | the back-end stages, each saving its database: clock tree, global and detailed routing (rows filled first), the ECO on the routed database, its second round on the first round's routed extraction (hold, then a buffer for each group of nearby loads on the nets that miss slew there, `flow/eco_split.tcl`, in `build/flow/eco2`), the final database, netlist and extraction, and the GDS |
 | `make preeco` | finishes and streams the routed database in `build/preeco`, a trial layout before the ECO, for `signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco --out build/signoff/preeco` |
 | `make handoff` | the views for the GPU top in `build/handoff` (database, GDS, netlists, SPEF, timing models of both modes at SS, TT and FF, abstract LEF, pin order, SDC), see doc/integration.rst; `make update-views` copies the committed ones in `views/` |
 | `make clock-arrivals` | clock arrivals of gated, ungated and port registers at SS and FF on the tree stage's database, the AXI slave's port registers against the `axi_clk` mean (`SKEW_LIMIT=ps` makes it fail past a limit) |
@@ -156,24 +138,24 @@ are pinned in the stage scripts (four, fourteen for detailed routing), so a run 
 Every miss stands in `signoff/pending` with its figure and cause. The design is flat, so there is
 no cross-level timing to add.
 
-- Setup at SS. r20's final layout misses by 29.4 ps (458 endpoints): thread 0's read route select
-  into the FPU stage, which r21 takes off the read path, and the operand sequencers' paths from
-  thread 5's instruction buffer registers, whose clock branch arrives about 157 ps after the
-  capturing registers'. On r21's routed extraction the macros' write data from the return queues'
-  read selects lead (-55.2 ps, DR-26), launched at 538 to 558 ps against macro clocks at 362 to
-  373 ps; the ECO's clock step delays the macros' clocks for them, up to 10 ps past the register
-  mean.
-- Hold. The functional misses on r20 came from the ECO route's drift (the repairs now keep
-  10 ps). The shift-mode misses on the AXI inputs are for the ECO's two shift steps, which now
-  read the clock gate as the sign-off does (DR-41); no layout has yet shown them closed.
+- Setup at SS. r22's final layout misses by 11.2 ps on five write inputs of thread 0's even
+  macro, launched by the FPU return queue's read select (DR-26). The ECO's clock step delays a
+  macro's clock for its write inputs by half the difference between its read and write slack,
+  but no later than 10 ps after the register mean, since the delay comes off the inputs' hold
+  at FF; that limit was not revisited on r22.
+- Hold. Met on r22's final layout in both modes at every corner.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
-- Port skew. Not judged on r20's final layout (the clocks check had not ended when this was
-  written); on r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the
-  mean at SS (58.8 ps allowed), and the ECO's clock step now moves such registers to their
-  leaf buffers' input nets.
-- Slew. 110 pins over on r20's final layout, most of them gate clones' SE pins; not read.
+- Port skew. Not judged on r22 (the clocks check, which runs the port audits, did not run); on
+  r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the mean at SS (58.8
+  ps allowed), and the ECO's clock step now moves such registers to their leaf buffers' input
+  nets (on r22 it found the worst 21.6 ps after the mean and moved none, by midway arrivals on
+  the route stage's extraction).
+- Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps; their causes were not
+  read. The ECO's repair_design judges new nets by placement estimates, which on r22 gave two
+  nets across the die half their extracted resistance; the second round splits what misses on
+  the extraction, and its own new nets are again estimated.
 - FPU and EM issue rate. A thread has no instruction at its head for six cycles after the
   grant of its branch, and round robin keeps the workload's threads in step, so their branches
   and sends come close together and a pipe can find no ready thread with its kind of
@@ -182,12 +164,12 @@ no cross-level timing to add.
   after 1 or 2 cycles and sends and branches at random places, five threads reach 498.8 to 499.8
   under either policy, about what a simulation whose GRF writes never wait for reads gives, so
   this shortfall comes from the refetch after a branch and not from the writes.
-- Sign-off run time. The command's port audits now take about four hours for both modes side by
-  side on a layout filled with decaps (sdc passed on r14's routed layout, 14,321 s on four
-  cores), where r11's layout took about five hours a mode one at a time. A full `make signoff`
-  has not been run from a clean checkout, and the build to a final layout plus the sign-off is
-  longer than one session, so the sign-off is meant to start first thing on a layout built
-  before.
+- Sign-off run time. The command's port audits take about four hours for both modes side by
+  side (sdc passed on r14's routed layout, 14,321 s on four cores); every other check took
+  2,344 s on r22's final layout with `-j 8`. The build to a final layout (about six hours
+  from synthesis with both ECO rounds, by the stage times of r22) plus the full sign-off is longer than one session, so a
+  full `make signoff` is meant to start first thing in a session on a layout built before; it
+  has not run on r22.
 - The block's M7 supply straps end 1.07 um inside the die edge and the abstract obstructs M6 and
   M7 over the block, so a seven-layer top can feed them only from their ends. Sign-off's IR
   analysis of run r11, rerun with the supply at the strap ends only, gave 14.0% drop on VDD and
