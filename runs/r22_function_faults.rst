@@ -256,7 +256,11 @@ the ECO's clock step delays a macro's clock only up to 10 ps after the
 register mean. The rebuilt check ran by itself once the new views were
 committed (``--only rebuilt``, ``--out build/signoff/r22b_rebuilt``) and passed
 8 of 8. The port audits (clocks, sdc, constrained, exceptions) and the record
-did not run.
+did not run. Of the own checks that ``make signoff`` adds: the shift simulation
+of the final netlist passed (16 chains, ``SCAN SHIFT PASS``), the GDS layer and
+keep-out checks passed in ``make handoff``, and ``scripts/check_floorplan.tcl``
+on the final database passed every item but the keep-out routing item, which it
+cannot judge on detailed-routed wires (listed in the README).
 
 .. image:: r22_final.png
    :alt: Run r22's final layout after the second ECO round: macro columns at the west and east edges, signal wires and supply straps between them

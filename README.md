@@ -143,7 +143,6 @@ no cross-level timing to add.
   macro's clock for its write inputs by half the difference between its read and write slack,
   but no later than 10 ps after the register mean, since the delay comes off the inputs' hold
   at FF; that limit was not revisited on r22.
-- Hold. Met on r22's final layout in both modes at every corner.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
@@ -173,8 +172,8 @@ no cross-level timing to add.
 - The block's M7 supply straps end 1.07 um inside the die edge and the abstract obstructs M6 and
   M7 over the block, so a seven-layer top can feed them only from their ends. Sign-off's IR
   analysis of run r11, rerun with the supply at the strap ends only, gave 14.0% drop on VDD and
-  14.2% on VSS against 2.5% (doc/integration.rst). The sign-off figure of 0.44% assumes supplies
-  along the whole of every strap.
+  14.2% on VSS against 2.5% (doc/integration.rst). The sign-off's figures on r22 (0.47% on VDD, 0.52% on VSS)
+  assume supplies along the whole of every strap.
 - Mutants. Control mutant 102 survives: it lets the dispatch payload's r0 write go ahead beside a
   read of the same thread's even macro, which the block never presents, since a slot is
   dispatched only once its last operand read is done and the new thread issues nothing before
