@@ -121,16 +121,23 @@ test-check-floorplan: global_place
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: function bench-threads issue-rate
+.PHONY: function bench-threads issue-rate issue-rate-bound
 function:
 	signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 bench-threads:
 	scripts/bench_threads.sh
 
-# The workload with six more random programs at each thread count, outside CI
+# The workload and the issue-rate input with six more random programs at each thread count, and
+# the issue-rate input without the block's own stalls; outside CI
 issue-rate:
-	SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7
+	status=0; \
+	SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7 || status=1; \
+	TEST=rate SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7 || status=1; \
+	exit $$status
+
+issue-rate-bound:
+	scripts/issue_rate_bound.sh 5 6 7
 
 # Constraints and taps on the placed database
 

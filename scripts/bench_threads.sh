@@ -1,7 +1,9 @@
 #!/bin/bash
 # Workload run of the testbench at five, six and seven threads, held to the issue-rate goals
+# (TEST=rate runs the issue-rate input instead)
 set -euo pipefail
 cd "$(dirname "$0")/.."
+test="${TEST:-workload}"
 
 # Judge one workload log: the bench's verdict and each issue-rate goal of the specification
 # (FPU and EM at least 500, send and branch at least 1 per 1,000 cycles). A missing or
@@ -10,7 +12,7 @@ judge_log() {
   local label=$1 log=$2 ok=0 goal name minimum value
   if ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
     grep -m 3 "BENCH FAIL" "$log" || tail -5 "$log"
-    echo "FAIL $label: workload run"
+    echo "FAIL $label: $test run"
     return 1
   fi
   grep "^FIGURE" "$log" || true
@@ -58,7 +60,7 @@ print(" ".join("+define+%s=%s" % item for item in defines.items()))
 status=0
 for count in $counts; do
   dir="$out/n$count"
-  log="$dir/workload.log"
+  log="$dir/$test.log"
   mkdir -p "$dir"
   echo "== $count threads"
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -69,19 +71,19 @@ for count in $counts; do
     status=1
     continue
   fi
-  # SEEDS="1 2 3" runs the workload with other random programs too
+  # SEEDS="1 2 3" runs other random programs too
   for seed in ${SEEDS:-default}; do
     if [ "$seed" = default ]; then
-      timeout 600 "$dir/obj/tcu_tb" +test=workload +period_ns=1.176 > "$log" 2>&1 || true
+      timeout 600 "$dir/obj/tcu_tb" +test="$test" +period_ns=1.176 > "$log" 2>&1 || true
       judge_log "$count threads" "$log" || status=1
     else
-      timeout 600 "$dir/obj/tcu_tb" +test=workload +seed="$seed" +period_ns=1.176 > "$dir/workload.seed$seed.log" 2>&1 || true
-      judge_log "$count threads, seed $seed" "$dir/workload.seed$seed.log" || status=1
+      timeout 600 "$dir/obj/tcu_tb" +test="$test" +seed="$seed" +period_ns=1.176 > "$dir/$test.seed$seed.log" 2>&1 || true
+      judge_log "$count threads, seed $seed" "$dir/$test.seed$seed.log" || status=1
     fi
   done
 done
 
 if [ "$status" -eq 0 ]; then
-  echo "PASS workload at $counts threads"
+  echo "PASS $test at $counts threads"
 fi
 exit "$status"

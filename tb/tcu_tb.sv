@@ -441,19 +441,23 @@ module tcu_tb;
     return count * 1000 / window;
   endfunction
 
-  task automatic measure_workload(int policy, int warmup, int window, output int counts[4]);
-    workload_source source;
+  task automatic measure_workload(string kind, int policy, int warmup, int window, int fetch_max,
+                                  output int counts[4]);
     int body = (warmup + window + 600) * 11 / (policy == 0 ? 20 : 10 * NUM_THREADS);
     void'($value$plusargs("body=%d", body));
-    source = new(body);
+    if (kind == "rate") begin
+      rate_source source = new(body);
+      env.source = source;
+    end else begin
+      workload_source source = new(body);
+      env.source = source;
+    end
     if (policy == 0)
       expect_read(ADDR_POLICY, 0);
     else
       expect_write(ADDR_POLICY, policy, 4'b0001, OKAY);
-    // the front end answers every fetch in the next cycle, so that the figures are the block's own
     env.fetch_delay_min = 1;
-    env.fetch_delay_max = 1;
-    env.source = source;
+    env.fetch_delay_max = fetch_max;
     env.auto_limit = NUM_THREADS;
     env.dispatched_count = 0;
     env.ended_programs = 0;
@@ -466,25 +470,21 @@ module tcu_tb;
     while (env.cyc <= env.window_end)
       @(posedge bench_clk);
     if (env.ended_programs > 0)
-      env.fail($sformatf("a workload program ended inside the window under policy %0d", policy));
-    wait_quiet();
+      env.fail($sformatf("a %s program ended inside the window under policy %0d", kind, policy));
+    wait_quiet(kind == "rate" ? 300000 : 30000);
     env.auto_dispatch = 0;
     counts = env.window_count;
-    $display("workload, policy %0d: %0d FPU, %0d EM, %0d sends, %0d branches in %0d cycles", policy, counts[0],
+    $display("%s, policy %0d: %0d FPU, %0d EM, %0d sends, %0d branches in %0d cycles", kind, policy, counts[0],
              counts[1], counts[2], counts[3], window);
   endtask
 
-  task automatic test_workload();
-    int warmup = 1000;
-    int window = 2400;
+  task automatic measure_policies(string kind, int warmup, int window, int fetch_max);
     int only = -1;
     int counts[4];
     int worst[4];
     bit first = 1;
     real start_ns, end_ns;
     void'($value$plusargs("policy=%d", only));
-    if (!$test$plusargs("max_cycles="))
-      max_cycles = 80000;
     start_up();
     for (int policy = 0; policy < 2; policy++) begin
       if (only >= 0 && policy != only)
@@ -496,7 +496,7 @@ module tcu_tb;
         while (!env.core_live)
           @(posedge bench_clk);
       end
-      measure_workload(policy, warmup, window, counts);
+      measure_workload(kind, policy, warmup, window, fetch_max, counts);
       if (first) begin
         worst = counts;
         start_ns = window_start_ns;
@@ -514,6 +514,23 @@ module tcu_tb;
     $display("FIGURE workload_start_ns %0d", int'(start_ns));
     $display("FIGURE workload_end_ns %0d", int'(end_ns));
     $display("FIGURE cycles %0d", env.cyc);
+  endtask
+
+  // The front end answers every fetch in the next cycle, so that the figures are the block's own.
+  task automatic test_workload();
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 80000;
+    measure_policies("workload", 1000, 2400, 1);
+  endtask
+
+  // Issue-rate input: sends and branches at random places, fetch answers after one or two cycles and a
+  // window of 8,000 cycles after 400 of warm-up
+  task automatic test_rate();
+    int fetch_max = 2;
+    void'($value$plusargs("fetch_max=%d", fetch_max));
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 400000;
+    measure_policies("rate", 400, 8000, fetch_max);
   endtask
 
   // Latency: the last condition that an instruction waits for is credit, so a single credit pulse in
@@ -1980,6 +1997,7 @@ module tcu_tb;
     env.axi_clk_en_early = $test$plusargs("axi_clk_en_early");
     case (test)
       "workload": test_workload();
+      "rate": test_rate();
       "latency": test_latency();
       "axi": test_axi();
       "threads": test_threads();

@@ -476,6 +476,41 @@ package tcu_tb_pkg;
     endfunction
   endclass
 
+  // Issue-rate input: compact SIMD8 FPU and EM in turn, each with three 32-bit sources in r0 to r31 whose
+  // first beat pairs an even and an odd register, destinations rotating over r32 to r127, and between
+  // them 2.5% one-register sends without response and 1.5% branches
+  class rate_source extends prog_source;
+    int body;
+    int serial;
+
+    function new(int body);
+      this.body = body;
+      serial = 0;
+    endfunction
+
+    virtual function thread_program next(int thread);
+      prog_builder b;
+      int dst = 0;
+      b = new(thread, $sformatf("rate %0d", serial++));
+      b.init_pairs(0, 16);
+      for (int k = 0; k < body; k++) begin
+        int pick = rnd(0, 999);
+        int s0, s1, s2;
+        if (pick < 25)
+          void'(b.send(rnd(0, 31), 1, 0, 0, rnd(0, 15)));
+        else if (pick < 40)
+          void'(b.branch());
+        s0 = rnd(0, 31);
+        s1 = rnd(0, 15) * 2 + (1 - s0 % 2);
+        s2 = rnd(0, 31);
+        void'(b.alu_compact(k % 2, rnd(0, 62), 3, 3, 2, 32 + dst, s0, s1, s2));
+        dst = (dst + 1) % 96;
+      end
+      void'(b.send(rnd(0, 31), 1, 0, 0, rnd(0, 15), 0, 1));
+      return b.finish();
+    endfunction
+  endclass
+
   // Random programs over every legal form, with dependencies, partial writes, tokens and branches. Each
   // program puts its responses in one of r32-r63, r64-r95 or r96-r127 and its results in the other
   // registers.
