@@ -669,3 +669,22 @@ check named below fails without its fix.
      - ``set_timing_derate -early 1.10 -cell_check`` on the macro in both
        SDCs, so every hold repair works against 55 ps.
      - ``make ci`` (ci-place, ``macros/hold_derate`` in both modes)
+   * - DR-43
+     - Every thread runs FPU and EM instructions in turn with 2.5% sends and
+       1.5% branches at random places, and the front end answers fetches
+       after one or two cycles. At five threads the FPU and EM issue 3,987
+       to 3,995 instructions in 8,000 cycles under either policy, and under
+       round robin at six and seven threads 3,998 to 4,000. A thread issues
+       in order, reads two cycles for each instruction and has no head for
+       at least six cycles after its branch, so with the two pipes a cycle
+       apart it can issue at most every third cycle, and a send or a
+       returning branch can leave all ready threads waiting for one pipe
+       while the other finds none.
+     - high
+     - None in the block. The same input on the RTL without the block's own
+       stalls (GRF writes that never wait, the target fetch raised in the
+       branch transfer cycle) and with one-cycle fetch answers still gives
+       3,996 to 4,001 at five threads, so the figure in every program needs
+       a change of the issue rules themselves.
+     - bench ``test=rate``; ``make issue-rate`` and
+       ``make issue-rate-bound`` (five, six and seven threads)

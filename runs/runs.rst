@@ -97,3 +97,4 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
 :doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`,
 :doc:`r20_clock_masters`, :doc:`r21_abc_target`, :doc:`r22_function_faults`.
+The bench's issue-rate input and its bound: :doc:`issue_rate_bound`.

@@ -53,7 +53,7 @@ measured and by which run and commit.
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
-| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; `make issue-rate` on commit 7d72675 read 499 in 6 of its 21 runs (open items) | bench `test=workload`, `make bench-threads`, `make issue-rate` |
+| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs, and the issue-rate input (bench `test=rate`) 498 or 499 at five threads in all 7 runs and 499 under round robin at six and seven threads in 9 of 14 (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` (eba5e8b) |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 16 pins over at SS on r22's final layout (up to 327.6 ps), none at TT or FF; 41 after r22's first ECO round (up to 495 ps); 1,580 on r11's | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | SLVT share | at most 35% of cells | 1,220 of 147,217 cells (0.83%) on r22's final database, fillers and taps left out | r22 (RTL ce86946, flow d5177ec) |
@@ -122,7 +122,8 @@ committed.
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
 | `make bench-threads` | the workload at five, six and seven threads |
-| `make issue-rate` | the workload at five, six and seven threads with six more random programs each (outside CI) |
+| `make issue-rate` | the workload and the issue-rate input at five, six and seven threads, each with six more random programs (outside CI) |
+| `make issue-rate-bound` | the issue-rate input on a copy of the RTL without the block's own write and refetch stalls (outside CI) |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make check-gds-keepout GDS=...` | no M1 to M5 shape in the north-east keep-out of a GDS |
@@ -151,18 +152,29 @@ no cross-level timing to add.
   ps allowed), and the ECO's clock step now moves such registers to their leaf buffers' input
   nets (on r22 it found the worst 21.6 ps after the mean and moved none, by midway arrivals on
   the route stage's extraction).
-- Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps; their causes were not
-  read. The ECO's repair_design judges new nets by placement estimates, which on r22 gave two
-  nets across the die half their extracted resistance; the second round splits what misses on
-  the extraction, and its own new nets are again estimated.
-- FPU and EM issue rate. A thread has no instruction at its head for six cycles after the
-  grant of its branch, and round robin keeps the workload's threads in step, so their branches
-  and sends come close together and a pipe can find no ready thread with its kind of
-  instruction. `make issue-rate` (six more random programs at each of five, six and seven threads, commit
-  7d72675) read 499 in 6 of its 21 runs. With fetch answers
-  after 1 or 2 cycles and sends and branches at random places, five threads reach 498.8 to 499.8
-  under either policy, about what a simulation whose GRF writes never wait for reads gives, so
-  this shortfall comes from the refetch after a branch and not from the writes.
+- FPU and EM issue rate. At five threads the rules of issue leave a pipe now and then with no
+  ready thread whose head is for it: each thread issues in order and one instruction at a time,
+  reads two cycles for each, and has no head for at least six cycles after the grant of its
+  branch. With the pipes a cycle apart, a thread alternating FPU and EM can issue at most every
+  third cycle, and a send or a returning branch can leave every thread but one waiting for the
+  same pipe. The issue-rate input (bench `test=rate`: FPU and EM in turn, 2.5% one-register sends
+  and 1.5% branches at random places, fetch answers after one or two cycles, 8,000 cycles after
+  400 of warm-up) gives 3,987 to 3,995 issues per pipe at five threads under either policy,
+  4,000 to 4,007 at six and seven under oldest first and 3,998 to 4,000 under round robin
+  (`make issue-rate`, seven programs per count). `make issue-rate-bound` runs the same input on
+  a copy of the RTL whose GRF writes never wait, whose first target fetch is raised in the
+  branch transfer cycle, and with every fetch answered after one cycle. It still reads 3,996 to
+  4,001 at five threads and 3,999 to 4,000 under round robin at six and seven, so the shortfall
+  lies in the issue rules and not in the write scheduling or the refetch. Meeting the figure in
+  every program needs a change of those rules (design review DR-43). Both runs are of commit
+  eba5e8b on RTL ce86946.
+- Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps, on four nets: three buffers
+  from placement's repair (BUFx5 to 12 and to 6 loads, BUFx3 to 12 loads) over 28.7 to 35.4 fF
+  of routed wire, and an AND3x1 driving 22.8 fF of wire to two buffers. The second ECO round
+  splits only the nets that miss on the first round's extraction, and none of these 16 pins was
+  among the 41 that the sign-off found there, so the four nets went over in the second round's
+  reroute. The ECO's repair_design judges new nets by placement estimates, which on
+  r22 gave two nets across the die half their extracted resistance.
 - Sign-off run time. The command's port audits take about four hours for both modes side by
   side (sdc passed on r14's routed layout, 14,321 s on four cores); every other check took
   2,344 s on r22's final layout with `-j 8`. The build to a final layout (about six hours
