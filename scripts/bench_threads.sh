@@ -1,9 +1,12 @@
 #!/bin/bash
 # Workload run of the testbench at five, six and seven threads, held to the issue-rate goals
-# (TEST=rate runs the issue-rate input instead)
+# TEST=rate runs the issue-rate input instead, RTL_DIR another copy of the RTL, PLUSARGS more
+# plusargs, and JUDGE=0 prints each policy's counts without holding them to the goals.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 test="${TEST:-workload}"
+rtl_dir="${RTL_DIR:-rtl}"
+read -r -a plusargs <<< "${PLUSARGS:-}"
 
 # Judge one workload log: the bench's verdict and each issue-rate goal of the specification
 # (FPU and EM at least 500, send and branch at least 1 per 1,000 cycles). A missing or
@@ -38,17 +41,18 @@ if [ "${1:-}" = "--judge" ]; then
 fi
 
 counts="${*:-5 6 7}"
-out=build/tb/threads
+out="${OUT:-build/tb/threads}"
 mkdir -p "$out"
 
 # RTL and bench sources as design.json lists them, with the simulation models of the kit cells and macros
 read -r -a sources < <(python3 -c '
-import glob, json
+import glob, json, sys
 design = json.load(open("design.json"))
 files = design["files"] + design["bench"]["files"]
 models = [f for f in sorted(glob.glob("sim/*.sv")) if f not in files]
-print(" ".join(models + files))
-')
+rtl = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in design["files"]]
+print(" ".join(models + rtl + design["bench"]["files"]))
+' "$rtl_dir")
 read -r -a defines < <(python3 -c '
 import json
 design = json.load(open("design.json"))
@@ -60,7 +64,6 @@ print(" ".join("+define+%s=%s" % item for item in defines.items()))
 status=0
 for count in $counts; do
   dir="$out/n$count"
-  log="$dir/$test.log"
   mkdir -p "$dir"
   echo "== $count threads"
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -73,17 +76,30 @@ for count in $counts; do
   fi
   # SEEDS="1 2 3" runs other random programs too
   for seed in ${SEEDS:-default}; do
-    if [ "$seed" = default ]; then
-      timeout 600 "$dir/obj/tcu_tb" +test="$test" +period_ns=1.176 > "$log" 2>&1 || true
-      judge_log "$count threads" "$log" || status=1
+    label="$count threads"
+    log="$dir/$test.log"
+    seed_args=()
+    if [ "$seed" != default ]; then
+      label="$count threads, seed $seed"
+      seed_args=(+seed="$seed")
+      log="$dir/$test.seed$seed.log"
+    fi
+    timeout 600 "$dir/obj/tcu_tb" +test="$test" "${seed_args[@]}" "${plusargs[@]}" +period_ns=1.176 > "$log" 2>&1 || true
+    if [ "${JUDGE:-1}" = 0 ]; then
+      if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+        grep "^$test, policy" "$log" | sed "s/^/$label: /"
+      else
+        grep -m 3 "BENCH FAIL" "$log" || tail -5 "$log"
+        echo "FAIL $label: $test run"
+        status=1
+      fi
     else
-      timeout 600 "$dir/obj/tcu_tb" +test="$test" +seed="$seed" +period_ns=1.176 > "$dir/$test.seed$seed.log" 2>&1 || true
-      judge_log "$count threads, seed $seed" "$dir/$test.seed$seed.log" || status=1
+      judge_log "$label" "$log" || status=1
     fi
   done
 done
 
-if [ "$status" -eq 0 ]; then
+if [ "$status" -eq 0 ] && [ "${JUDGE:-1}" != 0 ]; then
   echo "PASS $test at $counts threads"
 fi
 exit "$status"

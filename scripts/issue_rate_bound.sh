@@ -2,7 +2,7 @@
 # Issue-rate input on a copy of the RTL without the block's own stalls, to bound what the issue
 # rules give: GRF writes never wait for reads (a macro model with a second port), the first fetch
 # of a branch target is raised in the transfer cycle, and the front end answers every fetch after
-# one cycle. Outside CI. Prints one line per run; a run that does not finish fails.
+# one cycle. Outside CI. Prints each policy's counts; a run that does not finish fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,43 +56,5 @@ edit(rtl + "/tcu_thread_ctrl.sv",
      "                    & (branch_done | (~branch_pending & ~stop & ((3'(words) + 3'(live)) <= 3'd1)));")
 PY
 
-read -r -a sources < <(python3 -c '
-import glob, json, sys
-design = json.load(open("design.json"))
-files = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in design["files"]] + design["bench"]["files"]
-models = [f for f in sorted(glob.glob("sim/*.sv")) if f not in design["files"] + design["bench"]["files"]]
-print(" ".join(models + files))
-' "$out/rtl")
-read -r -a defines < <(python3 -c '
-import json
-design = json.load(open("design.json"))
-defines = dict(design.get("defines") or {})
-defines.update(design["bench"].get("defines") or {})
-print(" ".join("+define+%s=%s" % item for item in defines.items()))
-')
-
-status=0
-for count in $counts; do
-  dir="$out/n$count"
-  mkdir -p "$dir"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module tcu_tb "${defines[@]}" +define+TCU_NUM_THREADS="$count" \
-       -Mdir "$dir/obj" -o tcu_tb "${sources[@]}" > "$dir/build.log" 2>&1; then
-    tail -20 "$dir/build.log"
-    echo "FAIL $count threads: build"
-    status=1
-    continue
-  fi
-  for seed in ${SEEDS:-1 2 3 4 5 6}; do
-    log="$dir/rate.seed$seed.log"
-    timeout 600 "$dir/obj/tcu_tb" +test=rate +seed="$seed" +fetch_max=1 +period_ns=1.176 > "$log" 2>&1 || true
-    if ! grep -qx "BENCH PASS" "$log"; then
-      grep -m 3 "BENCH FAIL" "$log" || tail -5 "$log"
-      echo "FAIL $count threads, seed $seed: bound run"
-      status=1
-      continue
-    fi
-    grep "^rate, policy" "$log" | sed "s/^/$count threads, seed $seed: /"
-  done
-done
-exit "$status"
+TEST=rate RTL_DIR="$out/rtl" OUT="$out" PLUSARGS=+fetch_max=1 JUDGE=0 SEEDS="${SEEDS:-1 2 3 4 5 6}" \
+  exec scripts/bench_threads.sh $counts
