@@ -73,6 +73,28 @@ eco2: eco
 	$(ECO2_ENV) scripts/stage.sh eco2 $(ECO2_DIR)/eco.odb flow/eco_route.tcl flow/route_layers.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco2_split.sha256 -- $(RUN_OPENROAD) flow/eco_route.tcl
 
+# Third ECO round on the second round's routed layout, a trial that finish does not take yet
+# flow/eco_trim.tcl delays the clocks of macros whose write inputs still miss setup and gives
+# the nets that miss slew on the second round's extraction stronger drivers; the hold step and
+# the split step's guides follow, and every net is routed again.
+ECO3_DIR := $(FLOW_DIR)/eco3
+ECO3_ENV  = FLOW_DIR=$(ECO3_DIR)
+.PHONY: eco3
+eco3: eco2
+	mkdir -p $(ECO3_DIR)/reports
+	ln -sfn ../eco2/eco.odb $(ECO3_DIR)/eco_input.odb
+	ln -sfn ../eco2/eco.spef $(ECO3_DIR)/route.spef
+	ln -sfn ../../eco2/reports/eco.drc.rpt $(ECO3_DIR)/reports/route.drc.rpt
+	$(ECO3_ENV) scripts/stage.sh eco3_trim $(ECO3_DIR)/eco_clock.odb flow/eco_trim.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/eco2.sha256 -- $(RUN_OPENROAD) flow/eco_trim.tcl
+	$(ECO3_ENV) ECO_STEP=hold scripts/stage.sh eco3_hold $(ECO3_DIR)/eco_hold.odb flow/eco.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl flow/port_registers.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco3_trim.sha256 -- $(RUN_OPENROAD) flow/eco.tcl
+	$(ECO3_ENV) scripts/stage.sh eco3_split $(ECO3_DIR)/eco_setup.odb flow/eco_split.tcl flow/route_layers.tcl \
+	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/eco3_hold.sha256 -- $(RUN_OPENROAD) flow/eco_split.tcl
+	$(ECO3_ENV) scripts/stage.sh eco3 $(ECO3_DIR)/eco.odb flow/eco_route.tcl flow/route_layers.tcl $(PLACE_SETUP) \
+	    $(STAMPS)/eco3_split.sha256 -- $(RUN_OPENROAD) flow/eco_route.tcl
+
 finish: eco2
 	FINISH_INPUT=$(ECO2_DIR)/eco.odb scripts/stage.sh final $(FLOW_DIR)/final.odb flow/finish.tcl $(PLACE_SETUP) \
 	    $(STAMPS)/eco2.sha256 -- $(RUN_OPENROAD) flow/finish.tcl
