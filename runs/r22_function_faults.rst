@@ -267,3 +267,41 @@ cannot judge on detailed-routed wires (listed in the README).
 
 .. image:: r22_routed.png
    :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them
+
+Third ECO round, before its route
+---------------------------------
+
+The five setup misses and the sixteen slew pins have plain causes on the
+second round's extraction. Thread 0's even macro is clocked at 422.6 ps, 4.6
+ps after the register mean, because the first round stops a macro's delay 10
+ps past the mean, while its reads keep 168.5 ps and the tree put the other
+eleven macros up to 455.5 ps. The slew pins lie on four nets: three buffers of
+placement's repair (BUFx5 to 12 and to 6 loads, BUFx3 to 12 loads) over 28.7
+to 35.4 fF of routed wire, and an AND3x1 driving 22.8 fF of wire to two
+buffers. None of the sixteen pins was among the 41 that missed on the first
+round's final layout.
+
+``make eco3`` is a trial that ``finish`` does not take yet. Its first step
+(``flow/eco_trim.tcl``) adds clock delay to each macro whose write inputs miss
+setup, a buffer at a time up to the latest macro arrival, and gives each slow
+net's driver one size more while the extraction still shows a pin over. The
+first round's hold step at FF and the split step's guides follow:
+
+.. code-block:: text
+
+    g_thread[0].u_grf_bank.u_even.u_ram/clk at 422.6 ps (latest macro 455.5), write slack -11.2, read slack 168.5 ps, 21.2 ps wanted
+    g_thread[0].u_grf_bank.u_even.u_ram/clk now at 456.6 ps after 2 buffers, write slack 20.5, read slack 132.2 ps
+    net47958: driver place47968 from BUFx5_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+    _105590_: driver _168073_ from AND3x1_ASAP7_75t_L to AND3x2_ASAP7_75t_L
+    net47713: driver place47723 from BUFx3_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+    net54686: driver place54696 from BUFx5_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+    eco_trim setup WNS     2.1 TNS       0.0 ps (slow, extracted, new nets estimated)  slew nets 4 before, 0 after  cells changed 6  735 s
+    hold before: WNS -11.5 TNS -33.4 ps (extracted, new nets estimated), 0 electrical, 0 DRC markers from the route stage
+    eco_hold hold WNS    10.0 TNS       0.0 ps (fast, estimated)  changed cells 174  nets unrouted 348  337 s
+    eco_split setup WNS     2.1 TNS       0.0 ps, hold WNS    12.1 ps (slow, estimated)  slew pins 0 before, 0 after  nets split 0  buffers 0  nets unwired 150901  402 s
+
+The two buffers moved the macro's clock 34 ps, past the 21.2 ps wanted, and
+hold at FF read -11.5 ps before the hold step, which added 174 buffers. The
+second round's router peaked at 27.7 GB, more than was free beside the
+sign-off's port audits, so this round's route has not run and nothing here is
+measured on a routed layout yet.

@@ -115,6 +115,7 @@ committed.
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
 | `make cts route eco eco2 finish gds` | the back-end stages, each saving its database: clock tree, global and detailed routing (rows filled first), the ECO on the routed database, its second round on the first round's routed extraction (hold, then a buffer for each group of nearby loads on the nets that miss slew there, `flow/eco_split.tcl`, in `build/flow/eco2`), the final database, netlist and extraction, and the GDS |
+| `make eco3` | a third ECO round on the second round's routed layout, in `build/flow/eco3`, which `finish` does not take yet: later macro clocks where write inputs still miss setup and stronger drivers on the nets that miss slew on the second round's extraction (`flow/eco_trim.tcl`), hold at FF, and every net routed again |
 | `make preeco` | finishes and streams the routed database in `build/preeco`, a trial layout before the ECO, for `signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco --out build/signoff/preeco` |
 | `make handoff` | the views for the GPU top in `build/handoff` (database, GDS, netlists, SPEF, timing models of both modes at SS, TT and FF, abstract LEF, pin order, SDC), see doc/integration.rst; `make update-views` copies the committed ones in `views/` |
 | `make clock-arrivals` | clock arrivals of gated, ungated and port registers at SS and FF on the tree stage's database, the AXI slave's port registers against the `axi_clk` mean (`SKEW_LIMIT=ps` makes it fail past a limit) |
@@ -143,7 +144,11 @@ no cross-level timing to add.
   macro, launched by the FPU return queue's read select (DR-26). The ECO's clock step delays a
   macro's clock for its write inputs by half the difference between its read and write slack,
   but no later than 10 ps after the register mean, since the delay comes off the inputs' hold
-  at FF; that limit was not revisited on r22.
+  at FF. The third ECO round (`make eco3`, a trial) delays that macro's clock by two more
+  buffers, to 456.6 ps against the latest macro's 455.5 ps. On the second round's extraction,
+  with its new nets estimated, the macro's write data then has +20.5 ps and its reads 132.2 ps,
+  and after the round's hold step (174 buffers at FF) setup reads +2.1 ps over the whole
+  block. The round's route has not run, so no routed or signed-off figure exists for it.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
@@ -174,7 +179,9 @@ no cross-level timing to add.
   splits only the nets that miss on the first round's extraction, and none of these 16 pins was
   among the 41 that the sign-off found there, so the four nets went over in the second round's
   reroute. The ECO's repair_design judges new nets by placement estimates, which on
-  r22 gave two nets across the die half their extracted resistance.
+  r22 gave two nets across the die half their extracted resistance. The third ECO round's trial
+  gives each of the four drivers one size more (two BUFx5 to BUFx6f, BUFx3 to BUFx4, AND3x1 to
+  AND3x2), after which the second round's extraction shows no pin over; its route has not run.
 - Sign-off run time. The command's port audits take about four hours for both modes side by
   side (sdc passed on r14's routed layout, 14,321 s on four cores); every other check took
   2,344 s on r22's final layout with `-j 8`. The build to a final layout (about six hours
