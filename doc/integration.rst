@@ -308,18 +308,12 @@ in shift mode
 
 The budgets hold only if the block's own port registers are clocked close to
 the mean. The limit is 5% of the period (58.8 ps) from the mean at every
-corner. On the final layout of run r11 the r0 buffer's port registers, which
-take ``dispatch_data``, were up to 93.5 ps after the mean at SS, 66.1 ps at
-TT and 50.7 ps at FF, so the limit is missed at SS and TT. Those registers
-sat behind clock gates. The port registers of the core clock now run on the
-ungated clock (RTL since commit 2d9986e): on the tree stage's database of run
-r14 they lie within 50.3 ps of the mean at SS and 34.5 ps at FF, measured by
-``make clock-arrivals`` on placement estimates, not yet on a final layout.
-The sign-off command's port audits, which had not finished on any layout
-before, ran to their end on run r14's routed layout (before its ECO), where
-its sdc check passed 21 of 21 items in 14,321 s; the budgets are also checked
-on the placed database by the early sign-off run in CI. No final layout has
-been judged since run r11.
+corner. The port registers of the core clock run on the ungated clock.
+The full sign-off of run r22's final layout measured the port registers
+within 24.1 ps of the mean at SS, 21.4 ps at TT and 20.7 ps at FF for the
+core clock, and within 2.1 ps for the AXI clock, and its sdc check, which
+audits every port budget in both modes, passed 21 of 21 items. The budgets
+are also checked on the placed database by the early sign-off run in CI.
 
 The FPU, EM and send operand data outputs and the fetch word register now
 follow their sources every cycle. The outputs change only when the block
@@ -360,8 +354,8 @@ in simulation. The reset synchronizer stages are not on the chains.
 Open items
 ----------
 
-These results of run r22's final layout concern the top (sign-off without
-its port audits, runs/r22_function_faults.rst).
+These results of the full sign-off of run r22's final layout concern the top
+(runs/r22_function_faults.rst).
 
 ================================== ==============================================
 Item                               State on the final layout of run r22
@@ -369,10 +363,11 @@ Item                               State on the final layout of run r22
 setup                              WNS -11.2 ps at SS in func mode, on the GRF
                                    macros' write data, inside the block
 hold                               met in both modes at SS, TT and FF
-port skew                          not judged on r22; 93.5 ps at SS against
-                                   58.8 ps on run r11, 50.3 ps on run r14's tree
-                                   database with the port registers on the
-                                   ungated clock
+port skew                          within 24.1 ps of the mean at SS against
+                                   58.8 ps
+clock-pin slew                     up to 127.6 ps at TT against 60 ps on 3,419
+                                   register clock pins behind clock gates
+scan ports                         no input or output delay in func mode
 slew                               over 320 ps on 16 pins at SS, by at most
                                    7.6 ps
 supply feed                        drop measured only with the M7 straps held at

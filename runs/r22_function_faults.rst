@@ -268,6 +268,44 @@ cannot judge on detailed-routed wires (listed in the README).
 .. image:: r22_routed.png
    :alt: Run r22's routed layout before the ECO: macro columns at the west and east edges, signal wires and supply straps between them
 
+Full sign-off of the final layout
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on commit fc39b88 with every stage
+up to date (``-j 8``, about 3.5 hours, 11,891 s of it the port audits of both
+modes side by side):
+
+.. code-block:: text
+
+    FAIL  exceptions   3 of 4 items passed
+            fail pending/*: nothing fails under the pending row tcu:exceptions: remove the row
+    OPEN  clocks       11 of 13 items passed
+            fail slew/func/TT: 127.61 ps (at most 60), u_datapath.u_send_stage.ctrl_q[3]$_DFF_P_/CLK; 3419 of 20921 pins over
+            fail slew/shift/TT: the same pins
+    OPEN  constrained  17 of 19 items passed
+            fail input_delay/func: 16 inputs have no set_input_delay: scan_in[0], ...
+            fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], ...
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row tcu:record: remove the row
+    SIGNOFF FAIL tcu (not signed off): 23 passed; failed: exceptions, record;
+        open: slack, clocks, electrical, constrained, goals
+
+Slack, electrical and goals read as in the run without the audits. Port skew
+passes at every corner: the core clock's port registers lie within 24.1 ps of
+the mean at SS, 21.4 ps at TT and 20.7 ps at FF (58.8 ps allowed). Two
+findings are new. The register clock pins see up to 127.6 ps of slew at TT,
+where the sign-off allows 60 ps for ASAP7, on 3,419 of 20,921 pins; the worst
+is behind the send stage's clock gate, an ICGx2 that drives its 23 registers
+directly, as every gate but the AXI one does, since the tree stage builds no
+subtree under them. And the functional SDC gives the 32 scan ports no input
+or output delay. Both need a new layout from the tree stage or from placement.
+The exceptions and record rows were removed from ``signoff/pending``, and the
+record's figures are in ``runs/signoff.csv``. The project's own checks in the
+same run passed, but for the floorplan check's keep-out routing item, which it
+cannot judge on routed wires.
+
 Third ECO round, before its route
 ---------------------------------
 

@@ -22,12 +22,17 @@ reads the clock gate's Liberty as the sign-off does, so the ECO's shift-mode ste
 registers (DR-41).
 
 Run r22 (runs/r22_function_faults.rst, RTL of commit ce86946) lays out that RTL with those
-constraints and that flow; its final layout is the one that `make gds` builds at commit
-d5177ec. The sign-off judged it without its port audits (clocks, sdc, constrained,
-exceptions), which take about four hours for both modes, and without
-the record (`signoff run signoff/tcu.toml --only` with every other check, `--out
-build/signoff/r22b`): SIGNOFF PARTIAL, 21 checks passed (among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, drc, lvs, power at 130.4 mW, ir and corners), and slack, electrical and goals are open, each on its pending row. The rebuilt check, run by itself once the new views were committed (`--only rebuilt`), passed 8 of 8. No full sign-off of r22 has run; run r11
-(runs/r11_first_pass.rst) is the only layout that the full sign-off has judged. Where r22 stands:
+constraints and that flow; its final layout is the one that `make gds` builds. The full
+sign-off judged it with `make signoff SIGNOFF_ARGS=--record` on commit fc39b88 (about 3.5
+hours with `-j 8`, the port audits of both modes side by side): SIGNOFF FAIL, 23 checks passed
+(among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, placement, macros,
+grid, routing, drc, lvs, power at 130.4 mW, ir, corners and rebuilt). The two failed checks,
+exceptions and record, failed only because their pending rows no longer named a miss, and the
+rows are gone now; the record's figures are in `runs/signoff.csv`. Slack, clocks, electrical,
+constrained and goals are open, each on its pending row. The project's own checks in the same
+run passed (shift simulation of every chain, GDS layers and keep-out, four-state reset run,
+workload at five, six and seven threads) except the floorplan check's keep-out routing item,
+which it cannot judge on routed wires. Where r22 stands:
 
 - Routing, DRC and LVS. The ECO routes every net again from its guides in a session of its own
   (`flow/eco_route.tcl`) in each of its two rounds; the second round's router ended with no
@@ -39,7 +44,9 @@ build/signoff/r22b`): SIGNOFF PARTIAL, 21 checks passed (among them bench, cover
 - Hold. Met in both modes at SS, TT and FF (worst +2.8 ps).
 - Slew. 16 pins over 320 ps at SS, by at most 7.6 ps (327.6 ps), in func and shift; none at TT
   or FF.
-- Port skew and the port audits are not judged on r22 (open items).
+- Clock slew. Up to 127.6 ps at TT on 3,419 of 20,921 register clock pins, against 60 ps: the
+  clock gates drive their registers directly (open items). Port skew passes at every corner.
+- Constraints. The functional SDC gives the 32 scan ports no input or output delay (open items).
 
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
@@ -48,10 +55,11 @@ measured and by which run and commit.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of r22's final layout: WNS -11.2 ps, TNS -27.8 ps on 5 endpoints, the write data of thread 0's even macro; r22 after its first ECO round -34.1 ps; r11's final layout -85.3 ps (runs/runs.rst has every run) | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | hold at FF | 8 ps uncertainty | sign-off of r22's final layout: met in the functional and the shift mode at SS, TT and FF (worst +2.8 ps); r22 after its first ECO round -4.5 ps at FF on 3 port inputs; r11's final layout -35.6 ps on 5,391 endpoints | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
-| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | not judged on r22 (the clocks check runs the port audits, which did not run); up to 93.5 ps at SS on the final layout (r0 buffer, behind a clock gate); on r14's tree database, with the port registers on the ungated clock, within 50.3 ps at SS and 34.5 ps at FF (`make clock-arrivals`, placement estimates); on r14's routed extraction 61.3 ps at SS (the r0 buffer's data on a late leaf; 55.8 ps from the port registers' own mean) and 45.4 ps at FF; the ECO's clock step on r14 moved 16 of those registers to their leaf buffers' input nets: 53.1 ps at SS by midway arrivals (moved nets estimated) | r11 (916507a), r14 (2d9986e) |
+| port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | full sign-off of r22's final layout: core-clock port registers within 24.1 ps of the mean at SS, 21.4 ps at TT and 20.7 ps at FF, AXI ones within 2.1 ps, scan ones within 49.1 ps of 500 ps; r11's final layout 93.5 ps at SS (the r0 buffer behind a clock gate, since moved to the ungated clock, DR-24) | r22 (RTL ce86946, flow d5177ec, sign-off on fc39b88), r11 (916507a) |
+| clock-pin slew | 60 ps at TT (the sign-off's bar for ASAP7) | miss: up to 127.6 ps on 3,419 of 20,921 register clock pins on r22's final layout, behind clock gates that drive their registers directly (open items) | r22 (sign-off on fc39b88) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
-| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the sign-off's sdc check, with its port audits of both modes, passed on r14's routed layout (21 of 21 items, 14,321 s) | r11, r14 (2d9986e) |
+| port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the full sign-off's sdc check, with the port audits of both modes, passed on r22's final layout (21 of 21 items), and its constrained check found the 32 scan ports without a delay in the functional mode (open items) | r22 (sign-off on fc39b88), r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
 | FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs, and the issue-rate input (bench `test=rate`) 498 or 499 at five threads in all 7 runs and 499 under round robin at six and seven threads in 9 of 14 (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` (eba5e8b) |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
@@ -152,11 +160,6 @@ no cross-level timing to add.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
-- Port skew. Not judged on r22 (the clocks check, which runs the port audits, did not run); on
-  r14's routed extraction the r0 buffer's data registers lay 61.3 ps after the mean at SS (58.8
-  ps allowed), and the ECO's clock step now moves such registers to their leaf buffers' input
-  nets (on r22 it found the worst 21.6 ps after the mean and moved none, by midway arrivals on
-  the route stage's extraction).
 - FPU and EM issue rate. At five threads the rules of issue leave a pipe now and then with no
   ready thread whose head is for it: each thread issues in order and one instruction at a time,
   reads two cycles for each, and has no head for at least six cycles after the grant of its
@@ -182,12 +185,18 @@ no cross-level timing to add.
   r22 gave two nets across the die half their extracted resistance. The third ECO round's trial
   gives each of the four drivers one size more (two BUFx5 to BUFx6f, BUFx3 to BUFx4, AND3x1 to
   AND3x2), after which the second round's extraction shows no pin over; its route has not run.
-- Sign-off run time. The command's port audits take about four hours for both modes side by
-  side (sdc passed on r14's routed layout, 14,321 s on four cores); every other check took
-  2,344 s on r22's final layout with `-j 8`. The build to a final layout (about six hours
-  from synthesis with both ECO rounds, by the stage times of r22) plus the full sign-off is longer than one session, so a
-  full `make signoff` is meant to start first thing in a session on a layout built before; it
-  has not run on r22.
+- Clock-pin slew. The tree stage builds subtrees under the root and the AXI branch only, and
+  every other clock gate drives its registers directly. On r22's final layout 3,419 of 20,921
+  register clock pins see more than the sign-off's 60 ps at TT, up to 127.6 ps behind the send
+  stage's ICGx2, which drives 23 registers. A fix changes the tree stage, so it waits for the
+  next layout.
+- Scan ports in the functional mode. The functional SDC gives scan_in and scan_out no input or
+  output delay, which the constrained check asks for in every mode; the shift SDC constrains
+  them. Adding them changes an input of every stage from placement on.
+- Sign-off run time. The full `make signoff` on r22's final layout took about 3.5 hours with
+  `-j 8`, nearly all of it the port audits of both modes side by side (11,891 s). The build to
+  a final layout takes about six hours from synthesis with both ECO rounds, so a full sign-off
+  starts first thing in a session on a layout built before.
 - The block's M7 supply straps end 1.07 um inside the die edge and the abstract obstructs M6 and
   M7 over the block, so a seven-layer top can feed them only from their ends. Sign-off's IR
   analysis of run r11, rerun with the supply at the strap ends only, gave 14.0% drop on VDD and
