@@ -306,8 +306,8 @@ record's figures are in ``runs/signoff.csv``. The project's own checks in the
 same run passed, but for the floorplan check's keep-out routing item, which it
 cannot judge on routed wires.
 
-Third ECO round, before its route
----------------------------------
+Third ECO round
+---------------
 
 The five setup misses and the sixteen slew pins have plain causes on the
 second round's extraction. Thread 0's even macro is clocked at 422.6 ps, 4.6
@@ -341,5 +341,18 @@ first round's hold step at FF and the split step's guides follow:
 The two buffers moved the macro's clock 34 ps, past the 21.2 ps wanted, and
 hold at FF read -11.5 ps before the hold step, which added 174 buffers. The
 second round's router peaked at 27.7 GB, more than was free beside the
-sign-off's port audits, so this round's route has not run and nothing here is
-measured on a routed layout yet.
+sign-off's port audits, so the round's route started once the sign-off had
+ended. It routed every net from the guides and ended with no marker after
+iteration 12 (57 minutes, beside a CI run):
+
+.. code-block:: text
+
+    markers by iteration: 101,073 36,281 32,222 3,961 763 211 99 39 30 30 1 0
+    eco      setup WNS     4.2 TNS       0.0 ps, hold WNS    10.4 ps (slow)  electrical 17  DRC 0  antenna nets 0  SLVT 0.8% of 147393  3422 s  (extracted)
+    u_datapath.u_em_queue.g_entry[4].u_clock_gate.u_icg_clone_26/SE  320.00  339.30  -19.30 (VIOLATED)
+
+Setup is met on the round's own extraction, and the four nets of the second
+round no longer miss slew, but 17 other pins do, by at most 19.3 ps: 15 are
+the scan-enable inputs of the EM return queue's clock gate clones and two are
+buffer inputs. Their cause was not read. ``finish`` does not take the round
+yet, so it has no final layout, GDS, hold figure at FF or sign-off.

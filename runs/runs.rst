@@ -43,7 +43,8 @@ figure, area and cells after its repair; its route row has setup on the
 extraction of the routed layout before the ECO, and the route stage's area and cells.
 Its ECO rows have the sign-off's setup at SS and hold at FF on the final layout of each
 round, the router's markers at the end of the round's route step, and the sign-off's cell
-area and placed cells.
+area and placed cells. The third round's row, a trial without a final layout, has setup on
+its route step's own extraction and the flow's count of placed cells.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -87,6 +88,8 @@ r22   route stage                  detail route -56.5    -1,585.1  n/a    0     
 r22   ECO, first round             GDS          -34.1    -96.3     -4.5   n/a       0      19,961     146,610
 r22   ECO second round: hold,      GDS          -11.2    -27.8     +2.8   n/a       0      20,008     147,247
       slew split by location
+r22   ECO third round (trial):     ECO route    +4.2     0.0       n/a    n/a       0      n/a        147,393
+      macro clock, drivers
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,

@@ -156,7 +156,9 @@ no cross-level timing to add.
   buffers, to 456.6 ps against the latest macro's 455.5 ps. On the second round's extraction,
   with its new nets estimated, the macro's write data then has +20.5 ps and its reads 132.2 ps,
   and after the round's hold step (174 buffers at FF) setup reads +2.1 ps over the whole
-  block. The round's route has not run, so no routed or signed-off figure exists for it.
+  block. Its route ended with no marker after iteration 12 (57 minutes), and on its own
+  extraction setup at SS reads +4.2 ps. `finish` does not take the round yet, so no final
+  layout or sign-off of it exists.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
@@ -184,7 +186,9 @@ no cross-level timing to add.
   reroute. The ECO's repair_design judges new nets by placement estimates, which on
   r22 gave two nets across the die half their extracted resistance. The third ECO round's trial
   gives each of the four drivers one size more (two BUFx5 to BUFx6f, BUFx3 to BUFx4, AND3x1 to
-  AND3x2), after which the second round's extraction shows no pin over; its route has not run.
+  AND3x2), after which the second round's extraction shows no pin over. After its reroute, 17
+  other pins miss on its own extraction, by at most 19.3 ps, 15 of them the scan-enable inputs
+  of the EM return queue's clock gate clones; their cause was not read.
 - Clock-pin slew. The tree stage builds subtrees under the root and the AXI branch only, and
   every other clock gate drives its registers directly. On r22's final layout 3,419 of 20,921
   register clock pins see more than the sign-off's 60 ps at TT, up to 127.6 ps behind the send
