@@ -338,7 +338,8 @@ uses 500 words per 1,000 cycles for its FPU and EM instructions, which leaves
 500 for sends, branches and the words discarded after branches.
 
 Fetch requests rotate among the threads that have room in their buffers,
-counting the words that have been requested and not yet returned. A branch
+counting the requests whose words will enter the buffer (answers that will be
+discarded after a branch do not count). A branch
 goes to the branch port register when that register is empty. The grant sets
 a registered branch-pending bit of the thread, which keeps its issue enable
 low up to and including the handshake cycle, so the word fetched behind the
@@ -353,9 +354,9 @@ the first later request with the target word (DR-20).
 
 The grant of an end-of-thread send empties the buffer at once and marks the
 thread as ending, which drops every word that returns later and keeps the
-issue enable low (DR-17). A thread ends when its end-of-thread send has issued
-and all its in-flight entries, tokens, queued writes and outstanding fetch
-words have drained. Only
+issue enable low (DR-17). A thread ends when its end-of-thread send has read
+its payload and all its in-flight entries, tokens, queued writes and
+outstanding fetch words have drained. Only
 then does its idle bit return, because a fetch word that is still owed would
 otherwise become the first instruction of the next thread in that slot (DR-5).
 A new thread's idle bit falls at the edge that completes its dispatch, and
