@@ -121,20 +121,36 @@ test-check-floorplan: global_place
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: function bench-threads issue-rate issue-rate-bound
+.PHONY: function bench-threads issue-rate issue-rate-five issue-rate-bound issue-rules-model
 function:
 	signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 bench-threads:
 	scripts/bench_threads.sh
 
-# The workload and the issue-rate input with six more random programs at each thread count, and
+# The workload and the issue-rate input with six more random programs at each thread count, the
+# issue-rate input at five threads with every fetch answered after one and after two cycles, and
 # the issue-rate input without the block's own stalls; outside CI
 issue-rate:
 	status=0; \
 	SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7 || status=1; \
 	TEST=rate SEEDS="default 1 2 3 4 5 6" scripts/bench_threads.sh 5 6 7 || status=1; \
+	$(MAKE) --no-print-directory issue-rate-five || status=1; \
 	exit $$status
+
+# The issue-rate input at five threads under both policies, six random programs, every fetch
+# answered after one cycle and then after two, each pipe held to half the window's cycles
+issue-rate-five:
+	status=0; \
+	for delay in 1 2; do \
+	  TEST=rate OUT=build/tb/rate_fetch$$delay PLUSARGS="+fetch_min=$$delay +fetch_max=$$delay" \
+	    SEEDS="1 2 3 4 5 6" scripts/bench_threads.sh 5 || status=1; \
+	done; \
+	exit $$status
+
+# The issue rules alone with every other part in its most favourable form
+issue-rules-model:
+	python3 scripts/issue_rules_model.py
 
 issue-rate-bound:
 	scripts/issue_rate_bound.sh 5 6 7

@@ -671,20 +671,23 @@ check named below fails without its fix.
      - ``make ci`` (ci-place, ``macros/hold_derate`` in both modes)
    * - DR-43
      - Every thread runs FPU and EM instructions in turn with 2.5% sends and
-       1.5% branches at random places, and the front end answers fetches
-       after one or two cycles. At five threads the FPU and EM issue 3,987
-       to 3,995 instructions in 8,000 cycles under either policy, and under
-       round robin at six and seven threads 3,998 to 4,000. A thread issues
-       in order, reads two cycles for each instruction and has no head for
-       at least six cycles after its branch, so with the two pipes a cycle
-       apart it can issue at most every third cycle, and a send or a
-       returning branch can leave all ready threads waiting for one pipe
-       while the other finds none.
+       1.5% branches at random places. At five threads the FPU and EM issue
+       3,987 to 3,995 instructions in 8,000 cycles under either policy. A
+       cycle that grants both pipes swaps the kinds at the two granted heads,
+       so three threads wait for one pipe and two for the other, and the
+       pipe with two holders loses a cycle whenever both are out at once:
+       after a branch, sending, held for a GRF write, with an empty buffer,
+       or in the first read cycle of an instruction granted to the other pipe
+       the cycle before.
      - high
-     - None in the block. The same input on the RTL without the block's own
-       stalls (GRF writes that never wait, the target fetch raised in the
-       branch transfer cycle) and with one-cycle fetch answers still gives
-       3,996 to 4,001 at five threads, so the figure in every program needs
-       a change of the issue rules themselves.
-     - bench ``test=rate``; ``make issue-rate`` and
-       ``make issue-rate-bound`` (five, six and seven threads)
+     - None in the block. The issue rules alone, with no write conflict, no
+       fetch wait and a branch granted even in its thread's read cycles, stay
+       below 4,000 under round robin in 20 of 30 programs at five threads when
+       a thread has no head for five cycles after its branch, the shortest
+       gap the interface specification's branch and fetch rules allow with
+       one-cycle fetch answers (six with two-cycle answers: 21 of 30). The
+       figure needs a change of those rules. Under oldest first the same
+       model meets it in 29 or 30 of 30 programs, so there the write holds
+       and refill are the block's own; not mended.
+     - bench ``test=rate``; ``make issue-rate``, ``make issue-rate-five``,
+       ``make issue-rate-bound`` and ``make issue-rules-model``

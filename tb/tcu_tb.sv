@@ -441,8 +441,8 @@ module tcu_tb;
     return count * 1000 / window;
   endfunction
 
-  task automatic measure_workload(string kind, int policy, int warmup, int window, int fetch_max,
-                                  output int counts[4]);
+  task automatic measure_workload(string kind, int policy, int warmup, int window, int fetch_min,
+                                  int fetch_max, output int counts[4]);
     int body = (warmup + window + 600) * 11 / (policy == 0 ? 20 : 10 * NUM_THREADS);
     void'($value$plusargs("body=%d", body));
     if (kind == "rate") begin
@@ -456,7 +456,7 @@ module tcu_tb;
       expect_read(ADDR_POLICY, 0);
     else
       expect_write(ADDR_POLICY, policy, 4'b0001, OKAY);
-    env.fetch_delay_min = 1;
+    env.fetch_delay_min = fetch_min;
     env.fetch_delay_max = fetch_max;
     env.auto_limit = NUM_THREADS;
     env.dispatched_count = 0;
@@ -478,7 +478,7 @@ module tcu_tb;
              counts[1], counts[2], counts[3], window);
   endtask
 
-  task automatic measure_policies(string kind, int warmup, int window, int fetch_max);
+  task automatic measure_policies(string kind, int warmup, int window, int fetch_min, int fetch_max);
     int only = -1;
     int counts[4];
     int worst[4];
@@ -496,7 +496,7 @@ module tcu_tb;
         while (!env.core_live)
           @(posedge bench_clk);
       end
-      measure_workload(kind, policy, warmup, window, fetch_max, counts);
+      measure_workload(kind, policy, warmup, window, fetch_min, fetch_max, counts);
       if (first) begin
         worst = counts;
         start_ns = window_start_ns;
@@ -520,17 +520,19 @@ module tcu_tb;
   task automatic test_workload();
     if (!$test$plusargs("max_cycles="))
       max_cycles = 80000;
-    measure_policies("workload", 1000, 2400, 1);
+    measure_policies("workload", 1000, 2400, 1, 1);
   endtask
 
-  // Issue-rate input: sends and branches at random places, fetch answers after one or two cycles and a
-  // window of 8,000 cycles after 400 of warm-up
+  // Issue-rate input: sends and branches at random places, fetch answers after one or two cycles
+  // (+fetch_min and +fetch_max narrow the range) and a window of 8,000 cycles after 400 of warm-up
   task automatic test_rate();
+    int fetch_min = 1;
     int fetch_max = 2;
+    void'($value$plusargs("fetch_min=%d", fetch_min));
     void'($value$plusargs("fetch_max=%d", fetch_max));
     if (!$test$plusargs("max_cycles="))
       max_cycles = 400000;
-    measure_policies("rate", 400, 8000, fetch_max);
+    measure_policies("rate", 400, 8000, fetch_min, fetch_max);
   endtask
 
   // Latency: the last condition that an instruction waits for is credit, so a single credit pulse in

@@ -132,7 +132,9 @@ committed.
 | `make early` | `signoff run signoff/tcu.toml --early` on the placed database |
 | `make bench-threads` | the workload at five, six and seven threads |
 | `make issue-rate` | the workload and the issue-rate input at five, six and seven threads, each with six more random programs (outside CI) |
+| `make issue-rate-five` | the issue-rate input at five threads, every fetch answered after one and after two cycles, held to 4,000 issues per pipe (outside CI; fails, open items) |
 | `make issue-rate-bound` | the issue-rate input on a copy of the RTL without the block's own write and refetch stalls (outside CI) |
+| `make issue-rules-model` | the issue rules alone in a cycle model, with every other part at its most favourable (outside CI) |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
 | `make check-gds-keepout GDS=...` | no M1 to M5 shape in the north-east keep-out of a GDS |
@@ -162,22 +164,29 @@ no cross-level timing to add.
 - Operand latency. A send of L registers takes L + 3 cycles (11 for eight) and an FPU or EM
   instruction of five source registers 8, against seven; every instruction of up to four
   registers takes at most seven (design plan, Operand reads and beats).
-- FPU and EM issue rate. At five threads the rules of issue leave a pipe now and then with no
-  ready thread whose head is for it: each thread issues in order and one instruction at a time,
-  reads two cycles for each, and has no head for at least six cycles after the grant of its
-  branch. With the pipes a cycle apart, a thread alternating FPU and EM can issue at most every
-  third cycle, and a send or a returning branch can leave every thread but one waiting for the
-  same pipe. The issue-rate input (bench `test=rate`: FPU and EM in turn, 2.5% one-register sends
-  and 1.5% branches at random places, fetch answers after one or two cycles, 8,000 cycles after
-  400 of warm-up) gives 3,987 to 3,995 issues per pipe at five threads under either policy,
-  4,000 to 4,007 at six and seven under oldest first and 3,998 to 4,000 under round robin
-  (`make issue-rate`, seven programs per count). `make issue-rate-bound` runs the same input on
-  a copy of the RTL whose GRF writes never wait, whose first target fetch is raised in the
-  branch transfer cycle, and with every fetch answered after one cycle. It still reads 3,996 to
-  4,001 at five threads and 3,999 to 4,000 under round robin at six and seven, so the shortfall
-  lies in the issue rules and not in the write scheduling or the refetch. Meeting the figure in
-  every program needs a change of those rules (design review DR-43). Both runs are of commit
-  eba5e8b on RTL ce86946.
+- FPU and EM issue rate. Every thread of the issue-rate input (bench `test=rate`: FPU and EM in
+  turn, 2.5% one-register sends and 1.5% branches at random places, 8,000 cycles after 400 of
+  warm-up) alternates FPU and EM, and a cycle that grants both pipes swaps the kinds at the two
+  granted heads, so at five threads three threads wait for one pipe and two for the other. The
+  pipe with two holders loses a cycle whenever both are out at once: after a branch (no head for
+  at least six cycles), sending, held for a GRF write (`write_hold`, `write_stall`, `rmw_hold`),
+  with an empty buffer, or in the first read cycle of an instruction granted to the other pipe
+  the cycle before. `make issue-rate-five` holds the input at five threads, six programs, every
+  fetch answered after one and after two cycles, to 4,000 issues per pipe: on RTL ce86946 it fails
+  in all 24 runs, 3,992 to 3,998 with one-cycle and 3,987 to 3,995 with two-cycle answers
+  (runs/issue_rate_bound.rst, signoff/pending). `make issue-rules-model` runs
+  the issue rules alone (`scripts/issue_rules_model.py`: in order, two read cycles per FPU or EM
+  instruction, one instruction per pipe every two cycles, oldest first or round robin) with
+  every other part at its most favourable: no write conflict, no fetch wait, a branch granted
+  even in its thread's read cycles. Under round robin it stays below 4,000 in 20 of 30 programs
+  at five threads when a thread is without a head for five cycles after its branch, and in 21
+  of 30 with six. The interface specification (Fetch, Branches) allows no shorter gap: the
+  branch port register, the transfer, the first request taken after it, the answer after one or
+  two cycles, the fetch port register and the buffer give five cycles with one-cycle answers and
+  six with two. Under round robin the figure therefore needs a change of the rules themselves
+  (thread count, policy, register file reads or the branch protocol), which the block cannot
+  make (design review DR-43). Under oldest first the model meets it in 29 or 30 of 30 programs,
+  so there the shortfall is the block's own (write holds and refill); that part is not mended.
 - Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps, on four nets: three buffers
   from placement's repair (BUFx5 to 12 and to 6 loads, BUFx3 to 12 loads) over 28.7 to 35.4 fF
   of routed wire, and an AND3x1 driving 22.8 fF of wire to two buffers. The second ECO round
