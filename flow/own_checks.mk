@@ -3,7 +3,7 @@
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: xcheck test-xcheck check-gds-layers test-gds-layers check-gds-keepout test-gds-keepout test-bench-threads \
-        test-drc-tiles
+        test-drc-tiles test-rate-window
 
 # Four-state reset run
 
@@ -90,6 +90,35 @@ test-bench-threads:
 	grep -q "FIGURE branch_issue_per_kcycle missing" $(BENCH_CASES)/bad_figure.log || { echo "bench judge passed a missing figure"; exit 1; }
 	grep -q "workload run" $(BENCH_CASES)/bench_fail.log || { echo "bench judge passed a failed bench"; exit 1; }
 	@echo "the workload judge rejects the low-rate, unreadable-figure and failed-bench cases"
+
+# Issue-rate window at seven threads under oldest first. A bench whose measured programs begin with
+# the register initialization must fail on an FPU or EM instruction of one read cycle inside the
+# window, the same bench without that check must fail on a count above half the window, and the
+# bench as it is must raise neither.
+RATE_WINDOW_CASES := build/own/rate_window
+RATE_WINDOW_RUN = TEST=rate JUDGE=0 SEEDS=default PLUSARGS=+policy=0
+
+test-rate-window:
+	rm -rf $(RATE_WINDOW_CASES)
+	for case in rate_init_in_window rate_init_count_only; do \
+	  mkdir -p $(RATE_WINDOW_CASES)/$$case/scripts && \
+	  cp -r design.json rtl sim model tb $(RATE_WINDOW_CASES)/$$case/ && \
+	  cp scripts/bench_threads.sh $(RATE_WINDOW_CASES)/$$case/scripts/ && \
+	  patch -s -p1 -d $(RATE_WINDOW_CASES)/$$case < tests/cases/$$case.patch || exit 1; \
+	  ! $(RATE_WINDOW_RUN) OUT=$(CURDIR)/$(RATE_WINDOW_CASES)/$$case/run \
+	      $(RATE_WINDOW_CASES)/$$case/scripts/bench_threads.sh 7 > $(RATE_WINDOW_CASES)/$$case/bench.log || exit 1; \
+	done
+	grep -q "^BENCH FAIL cycle [0-9]*: .* inside the rate window with one read cycle" \
+	    $(RATE_WINDOW_CASES)/rate_init_in_window/run/n7/rate.log || \
+	    { echo "the bench passed an instruction of one read cycle in the rate window"; exit 1; }
+	grep -q "^BENCH FAIL cycle [0-9]*: 40[0-9][0-9] [A-Z]* instructions .* more than one every two cycles" \
+	    $(RATE_WINDOW_CASES)/rate_init_count_only/run/n7/rate.log || \
+	    { echo "the bench passed more than one instruction every two cycles"; exit 1; }
+	@echo "the bench rejects initialization inside the rate window, by either check"
+	$(RATE_WINDOW_RUN) OUT=$(RATE_WINDOW_CASES)/good scripts/bench_threads.sh 7 > $(RATE_WINDOW_CASES)/good.log
+	grep -qx "BENCH PASS" $(RATE_WINDOW_CASES)/good/n7/rate.log
+	! grep -E "with one read cycle|more than one every two cycles" $(RATE_WINDOW_CASES)/good/n7/rate.log
+	@echo "the issue-rate input passes both window checks"
 
 # Router DRC tiles (scripts/drc_tiles.py): a marker without a box, or sources outside a marker, stop the count.
 test-drc-tiles:

@@ -8,8 +8,8 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 readers=(early ci-place check-floorplan test-check-floorplan)
-no_placement=(function bench-threads test-bench-threads xcheck test-xcheck test-gds-layers test-gds-keepout
-              test-drc-tiles)
+no_placement=(function bench-threads test-bench-threads test-rate-window xcheck test-xcheck test-gds-layers
+              test-gds-keepout test-drc-tiles)
 
 # One target with its own log and exit status
 run() {

@@ -12,10 +12,8 @@ thread needs it, a send costs its thread one read cycle, and a branch is granted
 thread's read cycles. The one parameter is the blackout, the number of cycles from the grant of a
 branch to the first cycle in which its thread can issue again.
 
-The input follows the bench's test=rate: every thread starts with sixteen FPU and EM instructions
-in turn that read one register each (the bench's register initialization, one read cycle), then
-runs FPU and EM instructions in turn, and before each one a one-register send with probability
-2.5% or a branch with probability 1.5%.
+The input follows the bench's test=rate: every thread runs FPU and EM instructions in turn, and
+before each one a one-register send with probability 2.5% or a branch with probability 1.5%.
 Issues are counted over 8,000 cycles after 400 of warm-up. The random programs are the model's
 own (Python's generator, one seed per program), not the bench's.
 
@@ -32,13 +30,10 @@ SEND_PER_MILLE = 25
 BRANCH_PER_MILLE = 15
 
 
-INIT_INSTRUCTIONS = 16
-
-
 def program(rng, length):
     """One thread's instructions as (pipe, read cycles): FPU and EM in turn, sends and branches
     between them."""
-    kinds = [("F" if k % 2 == 0 else "E", 1) for k in range(INIT_INSTRUCTIONS)]
+    kinds = []
     for k in range(length):
         pick = rng.randrange(1000)
         if pick < SEND_PER_MILLE:

@@ -436,7 +436,8 @@ module tcu_tb;
   // of the two, rounded down, so that a pipe short of one instruction every two cycles never reads 500.
   // Round robin keeps all threads at the same pace, so a program needs about 1 / NUM_THREADS of the
   // cycles; under oldest first the oldest thread issues every second cycle and needs half of them
-  // (+body=N sets both, +policy=N measures one policy only).
+  // (+body=N sets both, +policy=N measures one policy only). The issue-rate input first runs a short
+  // register setup in every slot, and its warm-up starts when the last measured program is dispatched.
   function automatic int per_kcycle(int count, int window);
     return count * 1000 / window;
   endfunction
@@ -458,21 +459,33 @@ module tcu_tb;
       expect_write(ADDR_POLICY, policy, 4'b0001, OKAY);
     env.fetch_delay_min = fetch_min;
     env.fetch_delay_max = fetch_max;
-    env.auto_limit = NUM_THREADS;
+    env.auto_limit = kind == "rate" ? 2 * NUM_THREADS : NUM_THREADS;
     env.dispatched_count = 0;
     env.ended_programs = 0;
     foreach (env.window_count[p])
       env.window_count[p] = 0;
+    env.window_two_reads = kind == "rate";
     env.auto_dispatch = 1;
 
+    if (kind == "rate") begin
+      while (env.dispatched_count < env.auto_limit)
+        @(posedge bench_clk);
+      env.ended_programs = 0;
+    end
     env.window_start = env.cyc + warmup;
     env.window_end = env.window_start + window;
     while (env.cyc <= env.window_end)
       @(posedge bench_clk);
     if (env.ended_programs > 0)
       env.fail($sformatf("a %s program ended inside the window under policy %0d", kind, policy));
+    if (kind == "rate")
+      for (int p = PIPE_FPU; p <= PIPE_EM; p++)
+        if (2 * env.window_count[p] > window)
+          env.fail($sformatf("%0d %s instructions in the %0d cycles of the rate window under policy %0d, more than one every two cycles",
+                             env.window_count[p], p == PIPE_FPU ? "FPU" : "EM", window, policy));
     wait_quiet(kind == "rate" ? 300000 : 30000);
     env.auto_dispatch = 0;
+    env.window_two_reads = 0;
     counts = env.window_count;
     $display("%s, policy %0d: %0d FPU, %0d EM, %0d sends, %0d branches in %0d cycles", kind, policy, counts[0],
              counts[1], counts[2], counts[3], window);

@@ -478,10 +478,14 @@ package tcu_tb_pkg;
 
   // Issue-rate input: compact SIMD8 FPU and EM in turn, each with three 32-bit sources in r0 to r31 whose
   // first beat pairs an even and an odd register, destinations rotating over r32 to r127, and between
-  // them 2.5% one-register sends without response and 1.5% branches
+  // them 2.5% one-register sends without response and 1.5% branches.
+  // The sources are written by a short program that runs first in every slot, so the measured
+  // program holds no instruction of one read cycle. The GRF keeps its contents across the end of
+  // a thread, and the measured program's model starts from the one that the first program left.
   class rate_source extends prog_source;
     int body;
     int serial;
+    grf_model slot_grf[int];
 
     function new(int body);
       this.body = body;
@@ -491,8 +495,19 @@ package tcu_tb_pkg;
     virtual function thread_program next(int thread);
       prog_builder b;
       int dst = 0;
+
+      // register initialization of the slot
+      if (!slot_grf.exists(thread)) begin
+        b = new(thread, $sformatf("rate setup %0d", thread));
+        b.init_pairs(0, 16);
+        void'(b.send(rnd(0, 31), 1, 0, 0, rnd(0, 15), 0, 1));
+        slot_grf[thread] = b.g;
+        return b.finish();
+      end
+
       b = new(thread, $sformatf("rate %0d", serial++));
-      b.init_pairs(0, 16);
+      for (int r = 1; r < GRF_REGS; r++)
+        b.g.write(r, slot_grf[thread].data[r], slot_grf[thread].known[r]);
       for (int k = 0; k < body; k++) begin
         int pick = rnd(0, 999);
         int s0, s1, s2;
@@ -1051,6 +1066,8 @@ package tcu_tb_pkg;
     int issue_count[4];
     int window_start, window_end;
     int window_count[4];
+    // set for the issue-rate input, whose window holds only FPU and EM instructions of two read cycles
+    bit window_two_reads;
     bit port_used[4];
     int fetch_requests;
 
@@ -1161,6 +1178,7 @@ package tcu_tb_pkg;
       rready_percent = 100;
       window_start = -1;
       window_end = -1;
+      window_two_reads = 0;
       fetch_requests = 0;
       foreach (auto_mask[t])
         auto_mask[t] = 1;
@@ -1473,8 +1491,11 @@ package tcu_tb_pkg;
              pipe_recent[p][0].ret_cycle < issue - 4)
         void'(pipe_recent[p].pop_front());
       issue_count[p]++;
-      if (cyc >= window_start && window_start >= 0 && (window_end < 0 || cyc < window_end))
+      if (cyc >= window_start && window_start >= 0 && (window_end < 0 || cyc < window_end)) begin
         window_count[p]++;
+        if (window_two_reads && r.inst.is_alu() && r.inst.total_reads() < 2)
+          fail($sformatf("%s issued in cycle %0d inside the rate window with one read cycle", r.name(), issue));
+      end
       if (prog[r.thread] == r.owner)
         ptr[r.thread]++;
     endfunction
