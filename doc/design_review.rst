@@ -672,22 +672,22 @@ check named below fails without its fix.
    * - DR-43
      - Every thread runs FPU and EM instructions in turn with 2.5% sends and
        1.5% branches at random places. At five threads the FPU and EM issue
-       3,987 to 3,995 instructions in 8,000 cycles under either policy. A
-       cycle that grants both pipes swaps the kinds at the two granted heads,
-       so three threads wait for one pipe and two for the other, and the
-       pipe with two holders loses a cycle whenever both are out at once:
-       after a branch, sending, held for a GRF write, with an empty buffer,
-       or in the first read cycle of an instruction granted to the other pipe
-       the cycle before.
+       3,985 to 3,996 instructions in 8,000 cycles, and at six and seven
+       threads 3,996 to 4,000. A cycle that grants both pipes swaps the kinds
+       at the two granted heads, so three threads wait for one pipe and two
+       for the other, and the pipe with two holders loses a cycle whenever
+       both are out at once: after a branch, sending, held for a GRF write,
+       with an empty buffer, or in the first read cycle of an instruction
+       granted to the other pipe the cycle before.
      - high
-     - None in the block. The issue rules alone, with no write conflict, no
-       fetch wait and a branch granted even in its thread's read cycles, stay
-       below 4,000 under round robin in 20 of 30 programs at five threads when
-       a thread has no head for five cycles after its branch, the shortest
-       gap the interface specification's branch and fetch rules allow with
-       one-cycle fetch answers (six with two-cycle answers: 21 of 30). The
-       figure needs a change of those rules. Under oldest first the same
-       model meets it in 29 or 30 of 30 programs, so there the write holds
-       and refill are the block's own; not mended.
+     - None in the block yet. The issue rules alone, with no write conflict,
+       no fetch wait and a branch granted even in its thread's read cycles,
+       stay below 4,000 under either policy in 16 to 20 of 30 programs when a
+       thread has no head for five cycles after its branch, the shortest gap
+       the interface specification's branch and fetch rules allow with
+       one-cycle fetch answers, and in 11 to 23 of 30 with the six cycles of
+       two-cycle answers. With a four-cycle gap they miss in one program of
+       30.
      - bench ``test=rate``; ``make issue-rate``, ``make issue-rate-five``,
-       ``make issue-rate-bound`` and ``make issue-rules-model``
+       ``make issue-rate-bound``, ``make issue-rules-model`` and
+       ``make test-rate-window``

@@ -7,31 +7,47 @@ registers of r0 to r31 with an even and an odd one in its first beat, writing
 r32 to r127 in rotation, with 2.5% one-register sends without response and
 1.5% branches at random places. Fetch answers come one or two cycles after the
 request is taken, credits three cycles after each beat, FPU results one to
-three and EM results four to eight cycles after the operands. Issues are
-counted over 8,000 cycles after 400 of warm-up, once under each policy.
+three and EM results four to eight cycles after the operands. Each slot first
+runs a short program that writes r0 to r31 and ends, and the measured program
+then reads them, since the GRF keeps its contents across the end of a thread.
+Issues are counted over 8,000 cycles that start 400 cycles after the last
+measured program is dispatched, once under each policy. The window therefore
+holds only instructions that read for two cycles, and the bench fails an FPU
+or EM instruction of one read cycle in it, or a count above 4,000.
 
-``make issue-rate`` ran it on commit eba5e8b (RTL ce86946, the RTL of run r22)
-with the default program and seeds 1 to 6 at each thread count.
-``make issue-rate-bound`` ran the same seeds on a copy of that RTL in which the
+Until commit fad9a69 every measured program began with that initialization,
+sixteen instructions of one read cycle each. Under oldest first the threads
+that seldom win ran them inside the window, each freeing its pipe after one
+cycle, so the counts at six and seven threads read 4,000 to 4,007. The youngest
+of seven threads finished them 15,790 to 44,671 cycles after the start (31
+programs). ``make test-rate-window`` runs the old input at seven threads under
+oldest first and requires both checks to fail on it: an EM instruction of one
+read cycle in cycle 630, and 4,006 FPU instructions with the first check
+removed.
+
+Block and bound
+---------------
+
+``make issue-rate`` ran the input at commit fad9a69 on RTL ce86946 (the RTL of
+run r22) with the default program and seeds 1 to 6 at each thread count.
+``make issue-rate-bound`` ran seeds 1 to 6 on a copy of that RTL in which the
 GRF macros have a write port beside the read port and no write waits or holds
 a grant, the first fetch of a branch target is raised in the transfer cycle,
 and every fetch is answered after one cycle. Issues per pipe in 8,000 cycles,
-lowest and highest of FPU and EM over the seven programs (six for the bound):
+lowest and highest of FPU and EM:
 
 ======= ============ ============ ============ ============
 Threads Block, 0     Block, 1     Bound, 0     Bound, 1
 ======= ============ ============ ============ ============
-5       3,987-3,995  3,988-3,994  3,996-4,001  3,996-4,000
-6       4,000-4,006  3,998-4,000  4,001-4,004  3,999-4,000
-7       4,003-4,007  3,999-4,000  4,003-4,007  3,999-4,000
+5       3,985-3,992  3,990-3,996  3,993-3,998  3,995-3,999
+6       3,996-3,998  3,998-4,000  3,999-4,000  3,999-4,000
+7       3,997-4,000  3,999-4,000  3,999-4,000  3,999-4,000
 ======= ============ ============ ============ ============
 
 Policy 0 is oldest first and policy 1 round robin. A pipe takes at most one
-SIMD8 instruction every two cycles when it reads for two, so 4,000 is the rate
-of the requirement, and a count above it comes from the few instructions of the
-input that read in one cycle. The workload of
-``test=workload`` read 1,199 of 1,200 in 6 of its 21 runs in the same
-``make issue-rate``.
+SIMD8 instruction every two cycles, so 4,000 is the rate of the requirement.
+The bench's figure is the worse of the two policies per program, and it reads
+498 or 499 in all 21 programs. Every run ended with BENCH PASS.
 
 Five threads with fixed fetch answers
 -------------------------------------
@@ -43,8 +59,8 @@ and holds each pipe to 4,000 issues. On RTL ce86946 it fails in all 24 runs:
 ======================= ============ ============
 Fetch answer            Policy 0     Policy 1
 ======================= ============ ============
-after one cycle         3,992-3,998  3,993-3,997
-after two cycles        3,987-3,991  3,989-3,995
+after one cycle         3,991-3,997  3,993-3,997
+after two cycles        3,987-3,991  3,990-3,993
 ======================= ============ ============
 
 Cause
@@ -67,30 +83,31 @@ and cycle, two read cycles for each FPU or EM instruction of three source
 registers, one instruction per pipe every two cycles, oldest first or round
 robin. Everything else takes its most favourable form: no write conflict, no
 credit or queue wait, every fetch word in place, and a branch granted even in
-its thread's read cycles. The one parameter is the number of cycles from a
-branch's grant to its thread's next possible grant. Thirty programs of the
-model's own per case, lowest FPU or EM count and programs below 4,000:
+its thread's read cycles. Its programs have no initialization, like the bench's
+measured ones. The one parameter is the number of cycles from a branch's grant
+to its thread's next possible grant. Thirty programs of the model's own per
+case, lowest FPU or EM count and programs below 4,000:
 
 .. code-block:: text
 
     blackout threads policy lowest below_4000
-           4       5      0   4001    0/30
+           4       5      0   3999    1/30
            4       5      1   3999    1/30
-           4       6      0   4001    0/30
-           4       6      1   3999    2/30
-           4       7      0   4001    0/30
+           4       6      0   3999    1/30
+           4       6      1   3999    1/30
+           4       7      0   3999    1/30
            4       7      1   3999    1/30
-           5       5      0   4000    0/30
+           5       5      0   3998   18/30
            5       5      1   3998   20/30
-           5       6      0   4001    0/30
-           5       6      1   3998   17/30
-           5       7      0   4001    0/30
-           5       7      1   3999   21/30
-           6       5      0   3999    1/30
-           6       5      1   3998   21/30
-           6       6      0   4002    0/30
-           6       6      1   3998   12/30
-           6       7      0   4003    0/30
+           5       6      0   3998   16/30
+           5       6      1   3998   19/30
+           5       7      0   3998   16/30
+           5       7      1   3999   20/30
+           6       5      0   3997   22/30
+           6       5      1   3998   23/30
+           6       6      0   3998   15/30
+           6       6      1   3998   11/30
+           6       7      0   3998   15/30
            6       7      1   3999   20/30
 
 The interface specification (Branches, Fetch) sets the shortest gap: the
@@ -99,18 +116,15 @@ grant at the earliest, the first request that returns the target is the
 first one taken after the transfer, its answer comes one or two cycles later,
 and the word passes the fetch port register and the buffer before its head
 can be granted. That is five cycles with one-cycle answers and six with
-two-cycle answers. Under round robin the model stays below 4,000 in most
-programs at both, at five, six and seven threads, so no block that keeps these
-rules meets the figure there (design review DR-43). Under oldest first the
-threads that seldom win still hold their register initialization, sixteen
-one-cycle instructions, which fill the pipes' lost cycles; the model meets
-4,000 in 29 or 30 of 30 programs, so under oldest first the shortfall is the
-block's own (write holds and refill), and it is not mended.
+two-cycle answers. At both, the model stays below 4,000 in 11 to 23 of 30
+programs under either policy at five, six and seven threads. With a gap of
+four cycles it misses in one program of 30, and without branches
+(``--branches 0``) it meets 4,000 in every program.
 
 Not run
 -------
 
 The bound is an RTL copy made by ``scripts/issue_rate_bound.sh`` for
 simulation only. It was not synthesized, and its write port does not exist in
-the macro. The model has no GRF writes, so it does not say whether a block
-with single-port macros can reach its oldest-first figures.
+the macro. The model has no GRF writes and no fetch waits, so its counts are
+an upper limit for a block that keeps its rules.

@@ -30,7 +30,7 @@ SEND_PER_MILLE = 25
 BRANCH_PER_MILLE = 15
 
 
-def program(rng, length):
+def program(rng, length, branches):
     """One thread's instructions as (pipe, read cycles): FPU and EM in turn, sends and branches
     between them."""
     kinds = []
@@ -38,17 +38,17 @@ def program(rng, length):
         pick = rng.randrange(1000)
         if pick < SEND_PER_MILLE:
             kinds.append(("S", 1))
-        elif pick < SEND_PER_MILLE + BRANCH_PER_MILLE:
+        elif pick < SEND_PER_MILLE + branches:
             kinds.append(("B", 0))
         kinds.append(("F" if k % 2 == 0 else "E", 2))
     return kinds
 
 
-def run(threads, policy, seed, blackout):
+def run(threads, policy, seed, blackout, branches=BRANCH_PER_MILLE):
     """Counts of FPU and EM grants in the window for one program per thread."""
     rng = random.Random(seed)
     length = WARMUP + WINDOW
-    programs = [program(rng, length) for _ in range(threads)]
+    programs = [program(rng, length, branches) for _ in range(threads)]
     head = [0] * threads
     reads_until = [0] * threads
     back_at = [0] * threads
@@ -92,19 +92,20 @@ def main():
     parser.add_argument("--programs", type=int, default=30, help="programs per case (seeds 1 to N)")
     parser.add_argument("--blackouts", default="4,5,6", help="blackout cycles after a branch grant")
     parser.add_argument("--threads", default="5,6,7", help="thread counts")
+    parser.add_argument("--branches", type=int, default=BRANCH_PER_MILLE, help="branches per 1,000 instructions")
     args = parser.parse_args()
     try:
         blackouts = [int(b) for b in args.blackouts.split(",")]
         thread_counts = [int(t) for t in args.threads.split(",")]
     except ValueError:
         sys.exit("issue_rules_model: --blackouts and --threads take comma-separated integers")
-    if args.programs < 1 or min(blackouts) < 1 or min(thread_counts) < 2:
-        sys.exit("issue_rules_model: needs at least one program, a blackout of 1 or more and 2 threads")
+    if args.programs < 1 or min(blackouts) < 1 or min(thread_counts) < 2 or not 0 <= args.branches <= 975:
+        sys.exit("issue_rules_model: needs at least one program, a blackout of 1 or more, 2 threads and 0 to 975 branches")
     print("blackout threads policy lowest below_4000")
     for blackout in blackouts:
         for threads in thread_counts:
             for policy in (0, 1):
-                lowest = [min(run(threads, policy, seed, blackout)) for seed in range(1, args.programs + 1)]
+                lowest = [min(run(threads, policy, seed, blackout, args.branches)) for seed in range(1, args.programs + 1)]
                 below = sum(1 for count in lowest if count < WINDOW // 2)
                 print("%8d %7d %6d %6d %4d/%d" % (blackout, threads, policy, min(lowest), below, args.programs))
 

@@ -61,7 +61,7 @@ measured and by which run and commit.
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the full sign-off's sdc check, with the port audits of both modes, passed on r22's final layout (21 of 21 items), and its constrained check found the 32 scan ports without a delay in the functional mode (open items) | r22 (sign-off on fc39b88), r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
-| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs, and the issue-rate input (bench `test=rate`) 498 or 499 at five threads in all 7 runs and 499 under round robin at six and seven threads in 9 of 14 (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` (eba5e8b) |
+| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs (eba5e8b), and the issue-rate input (bench `test=rate`) 498 or 499 in all 21 runs at five, six and seven threads (fad9a69) (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 16 pins over at SS on r22's final layout (up to 327.6 ps), none at TT or FF; 41 after r22's first ECO round (up to 495 ps); 1,580 on r11's | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | SLVT share | at most 35% of cells | 1,220 of 147,217 cells (0.83%) on r22's final database, fillers and taps left out | r22 (RTL ce86946, flow d5177ec) |
@@ -118,7 +118,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five, six and seven threads, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`; 9.7 minutes on a clean clone of commit 8cd012c beside the tree stage of a layout run, where earlier sessions on a slower host took 22 to 30 minutes) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the early sign-off on the placed database, the floorplan check, the workload at five, six and seven threads, the issue-rate window checks, the four-state reset run, and each own check's failing case, the placement chain beside the rest (`scripts/ci.sh`, logs in `build/ci`; 9.7 minutes on a clean clone of commit 8cd012c beside the tree stage of a layout run, where earlier sessions on a slower host took 22 to 30 minutes) |
 | `make function` | `signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
@@ -133,6 +133,7 @@ committed.
 | `make bench-threads` | the workload at five, six and seven threads |
 | `make issue-rate` | the workload and the issue-rate input at five, six and seven threads, each with six more random programs (outside CI) |
 | `make issue-rate-five` | the issue-rate input at five threads, every fetch answered after one and after two cycles, held to 4,000 issues per pipe (outside CI; fails, open items) |
+| `make test-rate-window` | the issue-rate input with its old initialization inside the window, at seven threads under oldest first, which the bench must reject for an instruction of one read cycle and, without that check, for a count above half the window; then the input as it is, which must pass both checks (in CI) |
 | `make issue-rate-bound` | the issue-rate input on a copy of the RTL without the block's own write and refetch stalls (outside CI) |
 | `make issue-rules-model` | the issue rules alone in a cycle model, with every other part at its most favourable (outside CI) |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
@@ -166,27 +167,23 @@ no cross-level timing to add.
   registers takes at most seven (design plan, Operand reads and beats).
 - FPU and EM issue rate. Every thread of the issue-rate input (bench `test=rate`: FPU and EM in
   turn, 2.5% one-register sends and 1.5% branches at random places, 8,000 cycles after 400 of
-  warm-up) alternates FPU and EM, and a cycle that grants both pipes swaps the kinds at the two
-  granted heads, so at five threads three threads wait for one pipe and two for the other. The
-  pipe with two holders loses a cycle whenever both are out at once: after a branch (no head for
-  at least six cycles), sending, held for a GRF write (`write_hold`, `write_stall`, `rmw_hold`),
-  with an empty buffer, or in the first read cycle of an instruction granted to the other pipe
-  the cycle before. `make issue-rate-five` holds the input at five threads, six programs, every
-  fetch answered after one and after two cycles, to 4,000 issues per pipe: on RTL ce86946 it fails
-  in all 24 runs, 3,992 to 3,998 with one-cycle and 3,987 to 3,995 with two-cycle answers
-  (runs/issue_rate_bound.rst, signoff/pending). `make issue-rules-model` runs
-  the issue rules alone (`scripts/issue_rules_model.py`: in order, two read cycles per FPU or EM
-  instruction, one instruction per pipe every two cycles, oldest first or round robin) with
-  every other part at its most favourable: no write conflict, no fetch wait, a branch granted
-  even in its thread's read cycles. Under round robin it stays below 4,000 in 20 of 30 programs
-  at five threads when a thread is without a head for five cycles after its branch, and in 21
-  of 30 with six. The interface specification (Fetch, Branches) allows no shorter gap: the
-  branch port register, the transfer, the first request taken after it, the answer after one or
-  two cycles, the fetch port register and the buffer give five cycles with one-cycle answers and
-  six with two. Under round robin the figure therefore needs a change of the rules themselves
-  (thread count, policy, register file reads or the branch protocol), which the block cannot
-  make (design review DR-43). Under oldest first the model meets it in 29 or 30 of 30 programs,
-  so there the shortfall is the block's own (write holds and refill); that part is not mended.
+  warm-up, behind a short program in every slot that writes the source registers) alternates
+  FPU and EM, and a cycle that grants both pipes swaps the kinds at the two granted heads, so at
+  five threads three threads wait for one pipe and two for the other. The pipe with two holders
+  loses a cycle whenever both are out at once: after a branch (no head for at least six cycles),
+  sending, held for a GRF write (`write_hold`, `write_stall`, `rmw_hold`), with an empty buffer,
+  or in the first read cycle of an instruction granted to the other pipe the cycle before. On
+  RTL ce86946 `make issue-rate` reads 3,985 to 3,996 issues per pipe in 8,000 cycles at five
+  threads, 3,996 to 4,000 at six and 3,997 to 4,000 at seven, and `make issue-rate-five` fails
+  in all 24 runs, 3,991 to 3,997 with one-cycle and 3,987 to 3,993 with two-cycle fetch answers
+  (runs/issue_rate_bound.rst, signoff/pending). `make issue-rules-model` runs the issue rules
+  alone (`scripts/issue_rules_model.py`: in order, two read cycles per FPU or EM instruction,
+  one instruction per pipe every two cycles, oldest first or round robin) with every other part
+  at its most favourable: no write conflict, no fetch wait, a branch granted even in its
+  thread's read cycles. When a thread is without a head for five cycles after its branch, the
+  shortest gap that the interface specification (Fetch, Branches) allows with one-cycle fetch
+  answers, it stays below 4,000 in 16 to 20 of 30 programs under either policy at five, six and
+  seven threads, and with the six cycles of two-cycle answers in 11 to 23 (design review DR-43).
 - Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps, on four nets: three buffers
   from placement's repair (BUFx5 to 12 and to 6 loads, BUFx3 to 12 loads) over 28.7 to 35.4 fF
   of routed wire, and an AND3x1 driving 22.8 fF of wire to two buffers. The second ECO round
