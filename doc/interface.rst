@@ -146,6 +146,7 @@ load 5 fF.
 Ports                                         Clock           Budget
 ============================================= =============== =================
 ``fetch_*``, ``dispatch_*``                   ``clk``         530 ps
+``scan_in``, ``scan_out`` (functional mode)   ``clk``         530 ps
 ``fpu_*``, ``em_*``                           ``clk``         470 ps
 ``send_*``, ``msg_*``                         ``clk``         640 ps
 ``branch_*``, ``axi_clk_en``                  ``clk``         530 ps
@@ -379,14 +380,15 @@ is ready when all of these hold:
   returns),
 * the reads of the pipe's previous instruction end in this cycle or earlier
   (see Operand beats),
-* the reads of the thread's previous instruction end in this cycle or
-  earlier,
+* for an instruction other than a branch, the reads of the thread's
+  previous instruction end in this cycle or earlier,
 * for a branch, the branch port register is empty,
 * no branch of the thread has been granted and is still waiting for its
   transfer (see Branches),
 * the thread's r0 write is done, the thread is not halted and not ending (from
   the grant of its end-of-thread send on), and
-* no write of the thread at the head of a return queue (or in the r0 buffer)
+* for an instruction other than a branch, no write of the thread at the
+  head of a return queue (or in the r0 buffer)
   has waited four cycles or more for its macro, and none that has been at the
   head for a cycle or more is kept off its macro in this cycle by a read of
   the thread. Beats behind a queue's head wait for the head, so a result can

@@ -339,15 +339,21 @@ uses 500 words per 1,000 cycles for its FPU and EM instructions, which leaves
 
 Fetch requests rotate among the threads that have room in their buffers,
 counting the requests whose words will enter the buffer (answers that will be
-discarded after a branch do not count). A branch
-goes to the branch port register when that register is empty. The grant sets
+discarded after a branch do not count). The word that a grant empties counts
+as room in the grant's cycle already, so its refill is requested in the next
+cycle. A thread that issues every second cycle then gets the word in time
+with two-cycle fetch answers, as long as its request is taken at once. A branch
+goes to the branch port register when that register is empty. It reads no
+register, so it may be granted while the thread's previous instruction still
+reads and while a write holds the thread. The grant sets
 a registered branch-pending bit of the thread, which keeps its issue enable
 low up to and including the handshake cycle, so the word fetched behind the
 branch never issues however long the front end waits (DR-17). The flush, the
 discard count and the fetch restart are all taken at that handshake and not
 at the grant, because the front end may hold ``branch_ready`` low for several
-cycles (DR-6). All words requested up to and including the handshake cycle are
-discarded as they return. The block counts them and does not look at them, so
+cycles (DR-6). The first request of the target is chosen in the handshake
+cycle, so it is taken in the cycle after it. All words requested up to and
+including the handshake cycle are discarded as they return. The block counts them and does not look at them, so
 the interface specification requires the front end to give each of those
 requests one answer that does not advance the target stream, and to answer
 the first later request with the target word (DR-20).

@@ -33,6 +33,7 @@ module tcu_ibuf
 
   // fetch room
   output logic [1:0]            words,
+  output logic                  word_end,
   output logic                  stop
 );
 
@@ -261,6 +262,7 @@ module tcu_ibuf
 
   assign head_valid = word_valid[0];
   assign words      = 2'(word_valid[0]) + 2'(word_valid[1]);
+  assign word_end   = word_valid[0] & head_last;
   assign stop       = (word_valid[0] & front_stop) | (word_valid[1] & back_stop);
 
   // raw fields of the head; a full instruction is always the first of its word

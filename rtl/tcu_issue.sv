@@ -91,6 +91,8 @@ module tcu_issue
   issue_t [NUM_THREADS-1:0]               alu_info;
   issue_t [NUM_THREADS-1:0]               send_info;
   logic [NUM_THREADS-1:0][1:0]            words;
+  logic [NUM_THREADS-1:0]                 word_end;
+  logic [NUM_THREADS-1:0][1:0]            words_after;
   logic [NUM_THREADS-1:0]                 stop;
   logic [NUM_THREADS-1:0]                 hazard;
   logic [NUM_THREADS-1:0]                 entry_free;
@@ -195,6 +197,7 @@ module tcu_issue
       .alu_info        (alu_info[t]),
       .send_info       (send_info[t]),
       .words           (words[t]),
+      .word_end        (word_end[t]),
       .stop            (stop[t])
     );
 
@@ -236,7 +239,7 @@ module tcu_issue
       .request_pending  (request_pending[t]),
       .request_taken    (request_taken[t]),
       .word_return      (word_return[t]),
-      .words            (words[t]),
+      .words            (words_after[t]),
       .stop             (stop[t]),
       .scoreboard_empty (scoreboard_empty[t]),
       .reads_done       (thread_free[t]),
@@ -275,8 +278,10 @@ module tcu_issue
       endcase
     end
 
+    // A branch reads no register, so it goes during the thread's reads and write holds.
     assign ready[t] = head_valid[t] & ~head[t].illegal & issue_enable[t]
-                    & ~write_stall[t] & ~write_hold[t] & ~rmw_hold[t] & thread_free[t]
+                    & ((head[t].pipe == PIPE_BRANCH)
+                       | (~write_stall[t] & ~write_hold[t] & ~rmw_hold[t] & thread_free[t]))
                     & ~wait_blocked[t] & ~token_blocked[t] & pipe_ok
                     & ~hazard[t];
 
@@ -285,6 +290,10 @@ module tcu_issue
     end
 
     assign granted[t] = grant[0][t] | grant[1][t] | grant[2][t] | grant[3][t];
+
+    // The word that this grant empties already counts as room, so that its refill is requested
+    // in the next cycle.
+    assign words_after[t] = words[t] - 2'(granted[t] & word_end[t]);
 
     // share of each pipe's grant
     always_comb begin
@@ -305,7 +314,8 @@ module tcu_issue
     end
 
     // Reads of the thread's operand sequencer. The counter holds the read cycles still to
-    // come after this one, so the next grant is allowed once it is zero.
+    // come after this one, so the next grant is allowed once it is zero. A branch leaves it
+    // running.
     logic [3:0] reads_left;
     logic       reads_free;
     logic       reads_busy;
@@ -315,7 +325,7 @@ module tcu_issue
         reads_left <= '0;
         reads_free <= 1'b1;
         reads_busy <= 1'b0;
-      end else if (granted[t]) begin
+      end else if (granted[t] && !grant[PIPE_BRANCH][t]) begin
         reads_left <= (head[t].read_cycles == 4'd0) ? 4'd0 : head[t].read_cycles - 4'd1;
         reads_free <= head[t].read_cycles <= 4'd1;
         reads_busy <= head[t].read_cycles != 4'd0;

@@ -122,7 +122,10 @@ module tcu_thread_ctrl (
     end
   end
 
-  assign fetch_want = ~idle & ~ending & ~branch_pending & ~stop & ((3'(words) + 3'(live)) <= 3'd1);
+  // The first request of the target is chosen in the transfer cycle, so it is taken in the
+  // first cycle after the transfer.
+  assign fetch_want = ~idle & ~ending & ~stop
+                    & (branch_pending ? branch_done : ((3'(words) + 3'(live)) <= 3'd1));
 
   // idle, active, halted, drained, error
   assign status = {error, drained, halt & ~reading, ~idle, idle};

@@ -1,8 +1,7 @@
 #!/bin/bash
 # Issue-rate input on a copy of the RTL without the block's own stalls, to bound what the issue
-# rules give: GRF writes never wait for reads (a macro model with a second port), the first fetch
-# of a branch target is raised in the transfer cycle, and the front end answers every fetch after
-# one cycle. Outside CI. Prints each policy's counts; a run that does not finish fails.
+# rules give: GRF writes never wait for reads (a macro model with a second port), and the front
+# end answers every fetch after one cycle. Outside CI. Prints each policy's counts; a run that does not finish fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,12 +47,6 @@ edit(path, "even_drop = (even_kind[t] == WRITE_FULL && rd_even[t])", "even_drop 
 edit(path, "odd_drop  = (odd_kind[t] == WRITE_FULL && rd_odd[t])", "odd_drop  = 1'b0")
 edit(path, "write_hold[t]   = (even_drop & |waited[wr_even_src[t]]) | (odd_drop & |waited[wr_odd_src[t]]);",
      "write_hold[t]   = 1'b0;")
-
-# target fetch requested in the transfer cycle
-edit(rtl + "/tcu_thread_ctrl.sv",
-     "assign fetch_want = ~idle & ~ending & ~branch_pending & ~stop & ((3'(words) + 3'(live)) <= 3'd1);",
-     "assign fetch_want = ~idle & ~ending\n"
-     "                    & (branch_done | (~branch_pending & ~stop & ((3'(words) + 3'(live)) <= 3'd1)));")
 PY
 
 TEST=rate RTL_DIR="$out/rtl" OUT="$out" PLUSARGS=+fetch_max=1 JUDGE=0 SEEDS="${SEEDS:-1 2 3 4 5 6}" \
