@@ -68,6 +68,9 @@ proc budget {reference budget patterns} {
 # West: fetch and dispatch
 budget $core_reference 530 {fetch_* dispatch_*}
 
+# West: scan chains, which in this mode carry the last register of each chain out
+budget $core_reference 530 {scan_in* scan_out*}
+
 # East: FPU and EM operands and writebacks
 budget $core_reference 470 {fpu_* em_*}
 

@@ -528,25 +528,28 @@ east column is not turned (R0), so every pin edge faces the band of logic
 between the columns. That band is free of macros, so the read and write
 buses, the bank logic and the issue side have every layer there.
 Coordinates are in die microns from the south-west corner, for the die of
-run r9 (214.056 x 299.700 um).
+run r9 (214.056 x 299.700 um) with the core margin of 0.54 um that the flow
+uses from run r23 on. The margin was 1.08 um up to run r22. The mends of the
+issue rate after r22 added about 200 um2 of cells, and the outline is fixed,
+so the narrower margin keeps the starting utilization at 52.4%.
 
 =============== ================ =============== ==============================
 Region          x                y               Contents
 =============== ================ =============== ==============================
-west column     1.08 to 34.33    1.10 to 284.40  threads 0 (north), 1 and 2
-logic band      34.33 to 179.73  1.08 to 298.62  bank logic, read chains,
+west column     0.54 to 33.79    0.58 to 283.87  threads 0 (north), 1 and 2
+logic band      33.79 to 180.27  0.54 to 299.16  bank logic, read chains,
                                                  staging, return queues,
                                                  issue side, port registers
-east column     179.73 to 212.98 1.10 to 284.40  threads 3 (north), 4 and 5
-north strips    over each column 284.40 to       logic, beside the north pins
-                                 298.62
+east column     180.27 to 213.52 0.58 to 283.87  threads 3 (north), 4 and 5
+north strips    over each column 283.87 to       logic, beside the north pins
+                                 299.16
 keep-out        202.06 to 214.06 287.70 to       nothing
                                  299.70
 =============== ================ =============== ==============================
 
 In each column the macros are stacked 0.48 um apart, which puts the rows at
-y = 1.10, 48.38, 95.71, 142.99, 190.32 and 237.60. Horizontally the two columns take 2 x 33.25 um and leave 145.40 um
-for the logic band. The top of the east column is 3.3 um below the keep-out.
+y = 0.58, 47.86, 95.18, 142.46, 189.74 and 237.07. Horizontally the two columns take 2 x 33.25 um and leave 146.48 um
+for the logic band. The top of the east column is 3.8 um below the keep-out.
 
 Each read bus visits the banks in its own order, so that its last link lies
 beside its pins. The FPU bus runs down the west column, crosses the south of

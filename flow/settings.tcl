@@ -40,7 +40,7 @@ set aspect_ratio 1.4
 # Die width, fixed at RTL freeze. Empty derives it from the synthesized area, which gave
 # 214.056 um for the frozen RTL.
 set die_width 214.056
-set core_margin 1.08
+set core_margin 0.54
 set site asap7sc7p5t
 
 # Macro field
