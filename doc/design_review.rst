@@ -671,23 +671,27 @@ check named below fails without its fix.
      - ``make ci`` (ci-place, ``macros/hold_derate`` in both modes)
    * - DR-43
      - Every thread runs FPU and EM instructions in turn with 2.5% sends and
-       1.5% branches at random places. At five threads the FPU and EM issue
+       1.5% branches at random places. At five threads the FPU and EM issued
        3,985 to 3,996 instructions in 8,000 cycles, and at six and seven
-       threads 3,996 to 4,000. A cycle that grants both pipes swaps the kinds
+       threads 3,996 to 4,000 (RTL ce86946). A cycle that grants both pipes swaps the kinds
        at the two granted heads, so three threads wait for one pipe and two
        for the other, and the pipe with two holders loses a cycle whenever
        both are out at once: after a branch, sending, held for a GRF write,
        with an empty buffer, or in the first read cycle of an instruction
        granted to the other pipe the cycle before.
      - high
-     - None in the block yet. The issue rules alone, with no write conflict,
-       no fetch wait and a branch granted even in its thread's read cycles,
-       stay below 4,000 under either policy in 16 to 20 of 30 programs when a
-       thread has no head for five cycles after its branch, the shortest gap
-       the interface specification's branch and fetch rules allow with
-       one-cycle fetch answers, and in 11 to 23 of 30 with the six cycles of
-       two-cycle answers. With a four-cycle gap they miss in one program of
-       30.
+     - A branch is granted during its thread's reads and write holds, a
+       refill is requested in the cycle after the grant that empties a word,
+       and the first request of a branch target in the cycle after the
+       transfer (commit e343de4). Five threads then read 3,994 to 3,998 and
+       six and seven 3,995 to 4,000, still short. The issue rules alone, with
+       no write conflict, no fetch wait and a branch granted even in its
+       thread's read cycles, stay below 4,000 under either policy in 16 to 20
+       of 30 programs when a thread has no head for five cycles after its
+       branch, the shortest gap the interface specification's branch and
+       fetch rules allow with one-cycle fetch answers and the one the mended
+       block reaches, and in 11 to 23 of 30 with the six cycles of two-cycle
+       answers. With a four-cycle gap they miss in one program of 30. Open.
      - bench ``test=rate``; ``make issue-rate``, ``make issue-rate-five``,
        ``make issue-rate-bound``, ``make issue-rules-model`` and
        ``make test-rate-window``

@@ -63,6 +63,41 @@ after one cycle         3,991-3,997  3,993-3,997
 after two cycles        3,987-3,991  3,990-3,993
 ======================= ============ ============
 
+Mends in the block
+------------------
+
+Commit e343de4 changes three of the block's own rules. A branch reads no
+register, so it is granted while its thread's previous instruction still reads
+and while a write holds the thread. The word that a grant empties counts as
+fetch room in the grant's cycle, so a thread that issues every second cycle
+gets its next word in time with two-cycle answers. The first request of a
+branch target is chosen in the transfer cycle, so it is taken in the first
+cycle after it. The same commands on RTL e343de4, issues per pipe in 8,000
+cycles:
+
+======================================= ============ ============
+Run                                     Policy 0     Policy 1
+======================================= ============ ============
+``issue-rate``, five threads            3,994-3,997  3,996-3,998
+``issue-rate``, six threads             3,995-3,999  3,998-4,000
+``issue-rate``, seven threads           3,997-4,000  3,999-4,000
+``issue-rate-five``, one-cycle answers  3,996-3,998  3,996-3,998
+``issue-rate-five``, two-cycle answers  3,994-3,996  3,995-3,999
+bound, five threads                     3,997-3,999  3,996-3,998
+bound, six and seven threads            3,999-4,000  3,999-4,000
+======================================= ============ ============
+
+At five threads this gains 2 to 9 issues per pipe. Every run ended with BENCH
+PASS, and ``make issue-rate-five`` still fails in all 24 runs. The bound copy
+of e343de4 keeps only the write port and the one-cycle answers, since the
+block now requests the target in the cycle after the transfer itself.
+
+With the mends the shortest gap from a branch's grant to its thread's next
+grant is four cycles plus the fetch answer's delay: the branch port register,
+the request taken in the cycle after the transfer, the answer, and the fetch
+port register and the buffer. The issue rules alone miss 4,000 at that gap
+with either answer delay (next section).
+
 Cause
 -----
 

@@ -46,7 +46,17 @@ which it cannot judge on routed wires. Where r22 stands:
   or FF.
 - Clock slew. Up to 127.6 ps at TT on 3,419 of 20,921 register clock pins, against 60 ps: the
   clock gates drive their registers directly (open items). Port skew passes at every corner.
-- Constraints. The functional SDC gives the 32 scan ports no input or output delay (open items).
+- Constraints. r22's functional SDC gave the 32 scan ports no input or output delay; the SDC at
+  the head budgets them (open items).
+
+The RTL at the head is no longer r22's. Commit e343de4 mends three of the block's own issue
+rules for the FPU and EM issue rate (DR-43): a branch is granted during its thread's reads and
+write holds, a refill is requested in the cycle after the grant that empties a word, and the
+first request of a branch target in the cycle after the transfer. The added cells (about 200
+um2) would have taken the starting utilization to 52.8% on the fixed outline, so the flow's core
+margin is 0.54 um instead of 1.08 um (52.36%). The functional SDC now gives the scan ports the
+west edge's budget. No layout of this RTL, margin and SDC exists yet, so every layout and
+sign-off figure here is r22's, of RTL ce86946 with the old margin and SDC.
 
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
@@ -61,11 +71,11 @@ measured and by which run and commit.
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the full sign-off's sdc check, with the port audits of both modes, passed on r22's final layout (21 of 21 items), and its constrained check found the 32 scan ports without a delay in the functional mode (open items) | r22 (sign-off on fc39b88), r14 (2d9986e) |
 | operand latency without contention | at most 7 cycles | miss: 11 cycles for a send of eight registers (L + 3 for L registers) and 8 for an FPU or EM instruction of five source registers; 7 or fewer for every instruction of up to four registers | bench `test=latency` |
-| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs (eba5e8b), and the issue-rate input (bench `test=rate`) 498 or 499 in all 21 runs at five, six and seven threads (fad9a69) (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` |
+| FPU and EM issue rate | at least 500 per 1,000 cycles each | miss: 500 and 500 in the committed workload runs at five, six and seven threads, each figure the worse of oldest first and round robin, rounded down; with six more random programs at each count the workload read 499 in 6 of 21 runs (eba5e8b), and the issue-rate input (bench `test=rate`) 499 in 20 of 21 runs at five, six and seven threads on RTL e343de4, 498 or 499 in all 21 on RTL ce86946 (fad9a69) (open items) | bench `test=workload` and `test=rate`, `make bench-threads`, `make issue-rate` and `make issue-rate-bound` |
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 16 pins over at SS on r22's final layout (up to 327.6 ps), none at TT or FF; 41 after r22's first ECO round (up to 495 ps); 1,580 on r11's | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | SLVT share | at most 35% of cells | 1,220 of 147,217 cells (0.83%) on r22's final database, fillers and taps left out | r22 (RTL ce86946, flow d5177ec) |
-| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%) | r9, r22 (ce86946) |
+| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%); 52.36% with the issue-rate mends and a core margin of 0.54 um (floorplan stage only, no layout yet) | r9, r22 (ce86946), floorplan of e343de4 |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
 | routing | no DRC marker | r22's final layout: the router ended the second ECO round's route with no marker after iteration 14, and the sign-off's routing, drc (132 of 660 windows) and lvs checks passed every item of their own; r11's final layout had 7,550 router markers and 403 deck markers | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
@@ -134,7 +144,7 @@ committed.
 | `make issue-rate` | the workload and the issue-rate input at five, six and seven threads, each with six more random programs (outside CI) |
 | `make issue-rate-five` | the issue-rate input at five threads, every fetch answered after one and after two cycles, held to 4,000 issues per pipe (outside CI; fails, open items) |
 | `make test-rate-window` | the issue-rate input with its old initialization inside the window, at seven threads under oldest first, which the bench must reject for an instruction of one read cycle and, without that check, for a count above half the window; then the input as it is, which must pass both checks (in CI) |
-| `make issue-rate-bound` | the issue-rate input on a copy of the RTL without the block's own write and refetch stalls (outside CI) |
+| `make issue-rate-bound` | the issue-rate input on a copy of the RTL whose GRF writes never wait, with every fetch answered after one cycle (outside CI) |
 | `make issue-rules-model` | the issue rules alone in a cycle model, with every other part at its most favourable (outside CI) |
 | `make xcheck` | the four-state Icarus run: no control output unknown in the 50 cycles after reset |
 | `make check-gds-layers GDS=...` | no shape on M8, M9, V7 or V8 in a GDS |
@@ -170,20 +180,22 @@ no cross-level timing to add.
   warm-up, behind a short program in every slot that writes the source registers) alternates
   FPU and EM, and a cycle that grants both pipes swaps the kinds at the two granted heads, so at
   five threads three threads wait for one pipe and two for the other. The pipe with two holders
-  loses a cycle whenever both are out at once: after a branch (no head for at least six cycles),
+  loses a cycle whenever both are out at once: after a branch (no head for at least five cycles),
   sending, held for a GRF write (`write_hold`, `write_stall`, `rmw_hold`), with an empty buffer,
-  or in the first read cycle of an instruction granted to the other pipe the cycle before. On
-  RTL ce86946 `make issue-rate` reads 3,985 to 3,996 issues per pipe in 8,000 cycles at five
-  threads, 3,996 to 4,000 at six and 3,997 to 4,000 at seven, and `make issue-rate-five` fails
-  in all 24 runs, 3,991 to 3,997 with one-cycle and 3,987 to 3,993 with two-cycle fetch answers
-  (runs/issue_rate_bound.rst, signoff/pending). `make issue-rules-model` runs the issue rules
-  alone (`scripts/issue_rules_model.py`: in order, two read cycles per FPU or EM instruction,
-  one instruction per pipe every two cycles, oldest first or round robin) with every other part
-  at its most favourable: no write conflict, no fetch wait, a branch granted even in its
-  thread's read cycles. When a thread is without a head for five cycles after its branch, the
-  shortest gap that the interface specification (Fetch, Branches) allows with one-cycle fetch
-  answers, it stays below 4,000 in 16 to 20 of 30 programs under either policy at five, six and
-  seven threads, and with the six cycles of two-cycle answers in 11 to 23 (design review DR-43).
+  or in the first read cycle of an instruction granted to the other pipe the cycle before. With
+  the mends of e343de4 `make issue-rate` reads 3,994 to 3,998 issues per pipe in 8,000 cycles at
+  five threads, 3,995 to 4,000 at six and 3,997 to 4,000 at seven, and `make issue-rate-five`
+  fails in all 24 runs, 3,996 to 3,998 with one-cycle and 3,994 to 3,999 with two-cycle fetch
+  answers (RTL ce86946: 3,985 to 3,996 at five threads; runs/issue_rate_bound.rst,
+  signoff/pending). `make issue-rules-model` runs the issue rules alone
+  (`scripts/issue_rules_model.py`: in order, two read cycles per FPU or EM instruction, one
+  instruction per pipe every two cycles, oldest first or round robin) with every other part at
+  its most favourable: no write conflict, no fetch wait, a branch granted even in its thread's
+  read cycles. When a thread is without a head for five cycles after its branch, the shortest
+  gap that the interface specification (Fetch, Branches) allows with one-cycle fetch answers and
+  the one the mended block reaches, it stays below 4,000 in 16 to 20 of 30 programs under either
+  policy at five, six and seven threads, and with the six cycles of two-cycle answers in 11 to
+  23 (design review DR-43).
 - Slew. 16 pins over at SS on r22's final layout, by at most 7.6 ps, on four nets: three buffers
   from placement's repair (BUFx5 to 12 and to 6 loads, BUFx3 to 12 loads) over 28.7 to 35.4 fF
   of routed wire, and an AND3x1 driving 22.8 fF of wire to two buffers. The second ECO round
