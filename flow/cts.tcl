@@ -168,6 +168,31 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 44 "split $split_gates clock gates into groups of up to $gate_group_size registers, adding $gate_clones clones"
 
+# Clock gate drive
+# Every gate and clone drives its registers with no buffer, and synthesis leaves ICGx1 and ICGx2
+# there: an ICGx2 with 23 registers gave 127.6 ps of clock slew at TT in the sign-off of run r22,
+# against 60 ps. Up to 15 registers take an ICGx5 and more an ICGx8DC, which on r22's tree
+# database kept every register clock pin at or below 40.5 ps at TT.
+set gate_drive_limit 15
+set gate_drive_small [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_drive_large [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+if {$gate_drive_small eq "NULL" || $gate_drive_large eq "NULL"} {
+    utl::error FLW 47 "the clock gate masters ICGx5_ASAP7_75t_L and ICGx8DC_ASAP7_75t_L are not loaded"
+}
+set resized_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq $axi_gate} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sink_count 0
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} { incr sink_count }
+    }
+    $inst swapMaster [expr {$sink_count <= $gate_drive_limit ? $gate_drive_small : $gate_drive_large}]
+    incr resized_gates
+}
+utl::info FLW 46 "gave $resized_gates clock gates an ICGx5, or an ICGx8DC above $gate_drive_limit registers"
+
 # The enable nets now reach every clone of their gate and are buffered before the tree.
 estimate_parasitics -placement
 repair_electrical
