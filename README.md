@@ -45,7 +45,9 @@ which it cannot judge on routed wires. Where r22 stands:
 - Slew. 16 pins over 320 ps at SS, by at most 7.6 ps (327.6 ps), in func and shift; none at TT
   or FF.
 - Clock slew. Up to 127.6 ps at TT on 3,419 of 20,921 register clock pins, against 60 ps: the
-  clock gates drive their registers directly (open items). Port skew passes at every corner.
+  clock gates drive their registers directly, most of them ICGx1 and ICGx2. The tree stage at
+  the head gives every gate an ICGx5, or an ICGx8DC above 15 registers (open items). Port skew
+  passes at every corner.
 - Constraints. r22's functional SDC gave the 32 scan ports no input or output delay; the SDC at
   the head budgets them (open items).
 
@@ -55,7 +57,8 @@ write holds, a refill is requested in the cycle after the grant that empties a w
 first request of a branch target in the cycle after the transfer. The added cells (about 200
 um2) would have taken the starting utilization to 52.8% on the fixed outline, so the flow's core
 margin is 0.54 um instead of 1.08 um (52.36%). The functional SDC now gives the scan ports the
-west edge's budget. No layout of this RTL, margin and SDC exists yet, so every layout and
+west edge's budget, and the tree stage sizes the clock gates for clock slew. No layout of this
+RTL, margin, SDC and tree stage exists yet, so every layout and
 sign-off figure here is r22's, of RTL ce86946 with the old margin and SDC.
 
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
@@ -66,7 +69,7 @@ measured and by which run and commit.
 | core clock at SS, 0.63 V, 100 C | 1,176 ps, 35 ps setup uncertainty | sign-off of r22's final layout: WNS -11.2 ps, TNS -27.8 ps on 5 endpoints, the write data of thread 0's even macro; r22 after its first ECO round -34.1 ps; r11's final layout -85.3 ps (runs/runs.rst has every run) | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | hold at FF | 8 ps uncertainty | sign-off of r22's final layout: met in the functional and the shift mode at SS, TT and FF (worst +2.8 ps); r22 after its first ECO round -4.5 ps at FF on 3 port inputs; r11's final layout -35.6 ps on 5,391 endpoints | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | port skew | port registers within 5% of the period (58.8 ps) of the mean at every corner | full sign-off of r22's final layout: core-clock port registers within 24.1 ps of the mean at SS, 21.4 ps at TT and 20.7 ps at FF, AXI ones within 2.1 ps, scan ones within 49.1 ps of 500 ps; r11's final layout 93.5 ps at SS (the r0 buffer behind a clock gate, since moved to the ungated clock, DR-24) | r22 (RTL ce86946, flow d5177ec, sign-off on fc39b88), r11 (916507a) |
-| clock-pin slew | 60 ps at TT (the sign-off's bar for ASAP7) | miss: up to 127.6 ps on 3,419 of 20,921 register clock pins on r22's final layout, behind clock gates that drive their registers directly (open items) | r22 (sign-off on fc39b88) |
+| clock-pin slew | 60 ps at TT (the sign-off's bar for ASAP7) | miss: up to 127.6 ps on 3,419 of 20,921 register clock pins on r22's final layout, behind clock gates that drive their registers directly; the tree stage at the head sizes the gates (open items) | r22 (sign-off on fc39b88) |
 | AXI4-Lite clock | 425 MHz, divided from `clk` and in phase with the EU clock | generated clock in the SDC; every AXI output checked against the EU clock in every bench run | bench |
 | scan shift | 100 MHz on `scan_clk`, 16 chains | 16 chains stitched by location; a pattern shifts through every chain of the final netlist in simulation (`SCAN SHIFT PASS`) | r11 (916507a) |
 | port budgets | west 530, east 470, south 640, north 530, AXI 1,180 ps | written in the SDC against the mean clock arrival; the early sign-off in CI holds them; the full sign-off's sdc check, with the port audits of both modes, passed on r22's final layout (21 of 21 items), and its constrained check found the 32 scan ports without a delay in the functional mode (open items) | r22 (sign-off on fc39b88), r14 (2d9986e) |
@@ -210,11 +213,13 @@ no cross-level timing to add.
 - Clock-pin slew. The tree stage builds subtrees under the root and the AXI branch only, and
   every other clock gate drives its registers directly. On r22's final layout 3,419 of 20,921
   register clock pins see more than the sign-off's 60 ps at TT, up to 127.6 ps behind the send
-  stage's ICGx2, which drives 23 registers. A fix changes the tree stage, so it waits for the
-  next layout.
-- Scan ports in the functional mode. The functional SDC gives scan_in and scan_out no input or
-  output delay, which the constrained check asks for in every mode; the shift SDC constrains
-  them. Adding them changes an input of every stage from placement on.
+  stage's ICGx2, which drives 23 registers. The tree stage at the head gives every gate and
+  clone an ICGx5, or an ICGx8DC above 15 registers; with those masters swapped in on r22's tree
+  database every register clock pin reads at most 40.5 ps at TT, on placement estimates. The
+  routed layout of the change does not exist yet.
+- Scan ports in the functional mode. r22's functional SDC gave scan_in and scan_out no input
+  or output delay, which the constrained check asks for in every mode. The SDC at the head gives
+  them the west edge's 530 ps, which the next layout will carry.
 - Sign-off run time. The full `make signoff` on r22's final layout took about 3.5 hours with
   `-j 8`, nearly all of it the port audits of both modes side by side (11,891 s). The build to
   a final layout takes about six hours from synthesis with both ECO rounds, so a full sign-off
