@@ -118,7 +118,60 @@ foreach inst $macros {
 # split into clones that sit among groups of its registers and drive them without a subtree,
 # so a gate's clock is early by its own delay only. The AXI clock gate stays whole, because
 # axi_clk is defined on its output.
+#
+# Each gate and clone drives its group with no buffer, so its master and its group's load set the
+# registers' clock slew. Synthesis leaves ICGx2, which gave up to 127.6 ps at TT in the sign-off
+# of run r22 against 60 ps, so every gate becomes an ICGx5 (the same 2.27 fF clock pin). The
+# clustering leaves groups of 2 to 34 registers, so a group is also halved again while its
+# estimated load, 0.49 fF a clock pin and 0.26 fF per um of the sinks' half perimeter on the M5
+# clock wire, is over what an ICGx5 drives in about 40 ps at TT. On r22's tree database that left
+# at most 39.4 ps at TT on placement estimates. The DC gates drive more, but their enable setup
+# is 20 ps longer, and at SS they failed the enable checks of up to 18 gates.
 set gate_group_size 12
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_load_bound 18.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc gate_group_load {items} {
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    return [expr {0.49 * [llength $items] + 0.26 * $half_perimeter}]
+}
+
+# A group with its center, or its halves split again until each is within the bound
+proc split_gate_group {group center bound} {
+    if {[llength $group] < 2 || [gate_group_load $group] <= $bound} {
+        return [list $group $center]
+    }
+    set halves [cluster_by_location $group 2]
+    if {[llength $halves] == 2} {
+        # k-means drew every sink to one center, so the list sorted by x is halved instead
+        set sorted [lsort -integer -index 1 $group]
+        set half [expr {[llength $sorted] / 2}]
+        set halves {}
+        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set sum_x 0
+            set sum_y 0
+            foreach item $part {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 2]
+            }
+            lappend halves $part [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+        }
+    }
+    set result {}
+    foreach {part part_center} $halves {
+        lappend result {*}[split_gate_group $part $part_center $bound]
+    }
+    return $result
+}
+
 set axi_gate u_axi_clock_gate.u_gate.u_icg
 set split_gates 0
 set gate_clones 0
@@ -126,6 +179,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {![string match ICG* [$master getName]] || $name eq $axi_gate} continue
+    $inst swapMaster $gate_master
+    set master $gate_master
     set gated_net [[$inst findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated_net getITerms] {
@@ -133,15 +188,19 @@ foreach inst [$block getInsts] {
         lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
     }
     set sink_count [llength $sinks]
-    if {$sink_count <= $gate_group_size} continue
+    if {$sink_count <= $gate_group_size && [gate_group_load $sinks] <= $gate_load_bound} continue
     set groups [expr {($sink_count + $gate_group_size - 1) / $gate_group_size}]
+    set parts {}
+    foreach {group center} [cluster_by_location $sinks $groups] {
+        lappend parts {*}[split_gate_group $group $center $gate_load_bound]
+    }
 
     # The first group keeps the gate itself.
     set clock_net [[$inst findITerm CLK] getNet]
     set enable_net [[$inst findITerm ENA] getNet]
     set test_net [[$inst findITerm SE] getNet]
     set g 0
-    foreach {group center} [cluster_by_location $sinks $groups] {
+    foreach {group center} $parts {
         incr g
         lassign $center x y
         if {$g == 1} {
@@ -166,32 +225,8 @@ foreach inst [$block getInsts] {
     }
     incr split_gates
 }
-utl::info FLW 44 "split $split_gates clock gates into groups of up to $gate_group_size registers, adding $gate_clones clones"
+utl::info FLW 44 "split $split_gates clock gates into groups of up to $gate_group_size registers and [format %.0f $gate_load_bound] fF, adding $gate_clones clones, all [$gate_master getName]"
 
-# Clock gate drive
-# Every gate and clone drives its registers with no buffer, and synthesis leaves ICGx1 and ICGx2
-# there: an ICGx2 with 23 registers gave 127.6 ps of clock slew at TT in the sign-off of run r22,
-# against 60 ps. Up to 15 registers take an ICGx5 and more an ICGx8DC, which on r22's tree
-# database kept every register clock pin at or below 40.5 ps at TT.
-set gate_drive_limit 15
-set gate_drive_small [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set gate_drive_large [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-if {$gate_drive_small eq "NULL" || $gate_drive_large eq "NULL"} {
-    utl::error FLW 47 "the clock gate masters ICGx5_ASAP7_75t_L and ICGx8DC_ASAP7_75t_L are not loaded"
-}
-set resized_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq $axi_gate} continue
-    set gated_net [[$inst findITerm GCLK] getNet]
-    if {$gated_net eq "NULL"} continue
-    set sink_count 0
-    foreach iterm [$gated_net getITerms] {
-        if {![$iterm isOutputSignal]} { incr sink_count }
-    }
-    $inst swapMaster [expr {$sink_count <= $gate_drive_limit ? $gate_drive_small : $gate_drive_large}]
-    incr resized_gates
-}
-utl::info FLW 46 "gave $resized_gates clock gates an ICGx5, or an ICGx8DC above $gate_drive_limit registers"
 
 # The enable nets now reach every clone of their gate and are buffered before the tree.
 estimate_parasitics -placement

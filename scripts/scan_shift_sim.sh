@@ -86,8 +86,9 @@ for cell in "${gates[@]}"; do
     models+=(sim/ICGx2_ASAP7_75t_L.sv)
     continue
   fi
-  kind=$(zgrep -h -A12 "cell ($cell)" "${libraries[@]}" | grep -oE 'clock_gating_integrated_cell : "[a-z_]+"' | head -1 || true)
-  [ "$kind" = 'clock_gating_integrated_cell : "latch_posedge_precontrol"' ] || fail "$cell is no latch_posedge_precontrol gate"
+  # the kit's Liberty writes the value with or without quotes
+  kind=$(zgrep -h -A12 "cell ($cell)" "${libraries[@]}" | grep -oE 'clock_gating_integrated_cell : "?[a-z_]+' | head -1 | tr -d '"' || true)
+  [ "$kind" = 'clock_gating_integrated_cell : latch_posedge_precontrol' ] || fail "$cell is no latch_posedge_precontrol gate"
   sed "s/module ICGx2_ASAP7_75t_L/module $cell/" sim/ICGx2_ASAP7_75t_L.sv > "$out/models/$cell.sv"
   models+=("$out/models/$cell.sv")
 done

@@ -46,7 +46,7 @@ which it cannot judge on routed wires. Where r22 stands:
   or FF.
 - Clock slew. Up to 127.6 ps at TT on 3,419 of 20,921 register clock pins, against 60 ps: the
   clock gates drive their registers directly, most of them ICGx1 and ICGx2. The tree stage at
-  the head gives every gate an ICGx5, or an ICGx8DC above 15 registers (open items). Port skew
+  the head gives every gate an ICGx5 and splits groups over 18 fF (open items). Port skew
   passes at every corner.
 - Constraints. r22's functional SDC gave the 32 scan ports no input or output delay; the SDC at
   the head budgets them (open items).
@@ -214,9 +214,9 @@ no cross-level timing to add.
   every other clock gate drives its registers directly. On r22's final layout 3,419 of 20,921
   register clock pins see more than the sign-off's 60 ps at TT, up to 127.6 ps behind the send
   stage's ICGx2, which drives 23 registers. The tree stage at the head gives every gate and
-  clone an ICGx5, or an ICGx8DC above 15 registers; with those masters swapped in on r22's tree
-  database every register clock pin reads at most 40.5 ps at TT, on placement estimates. The
-  routed layout of the change does not exist yet.
+  clone an ICGx5 and splits a group again while its estimated load is over 18 fF; with that done
+  in memory on r22's tree database every register clock pin read at most 39.4 ps at TT, on
+  placement estimates. The routed layout of the change does not exist yet.
 - Scan ports in the functional mode. r22's functional SDC gave scan_in and scan_out no input
   or output delay, which the constrained check asks for in every mode. The SDC at the head gives
   them the west edge's 530 ps, which the next layout will carry.
