@@ -23,6 +23,12 @@ clock-arrivals:
 	    sed -n '/^clock arrivals/,$$p' $(FLOW_DIR)/logs/clock_arrivals_$$corner.log; \
 	done
 
+# Clock slew at the register clock pins at TT on the tree stage's database
+.PHONY: clock-slew
+clock-slew:
+	CHECK_DB=$(CLOCK_DB) CORNER=TT $(RUN_OPENROAD) scripts/clock_slew.tcl > $(FLOW_DIR)/logs/clock_slew_TT.log
+	grep "^clock slew" $(FLOW_DIR)/logs/clock_slew_TT.log
+
 route: cts
 	ROUTE_STEP=global scripts/stage.sh global_route $(FLOW_DIR)/global_route.odb flow/route.tcl flow/route_layers.tcl \
 	    flow/clock_cells.tcl $(PLACE_SETUP) $(STAMPS)/cts.sha256 -- $(RUN_OPENROAD) flow/route.tcl

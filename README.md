@@ -139,6 +139,7 @@ committed.
 | `make eco3` | a third ECO round on the second round's routed layout, in `build/flow/eco3`, which `finish` does not take yet: later macro clocks where write inputs still miss setup and stronger drivers on the nets that miss slew on the second round's extraction (`flow/eco_trim.tcl`), hold at FF, and every net routed again |
 | `make preeco` | finishes and streams the routed database in `build/preeco`, a trial layout before the ECO, for `signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco --out build/signoff/preeco` |
 | `make handoff` | the views for the GPU top in `build/handoff` (database, GDS, netlists, SPEF, timing models of both modes at SS, TT and FF, abstract LEF, pin order, SDC), see doc/integration.rst; `make update-views` copies the committed ones in `views/` |
+| `make clock-slew` | clock slew at the register clock pins at TT on the tree stage's database (placement estimates), worst pin and count over 60 ps |
 | `make clock-arrivals` | clock arrivals of gated, ungated and port registers at SS and FF on the tree stage's database, the AXI slave's port registers against the `axi_clk` mean (`SKEW_LIMIT=ps` makes it fail past a limit) |
 | `make signoff` | the whole build to GDS, then `signoff run signoff/tcu.toml` and the own checks on the final layout (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
