@@ -44,7 +44,9 @@ extraction of the routed layout before the ECO, and the route stage's area and c
 Its ECO rows have the sign-off's setup at SS and hold at FF on the final layout of each
 round, the router's markers at the end of the round's route step, and the sign-off's cell
 area and placed cells. The third round's row, a trial without a final layout, has setup on
-its route step's own extraction and the flow's count of placed cells.
+its route step's own extraction and the flow's count of placed cells. Run r23's
+row has the tree stage's setup before and hold after its repair, and area and cells
+after it.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -90,6 +92,8 @@ r22   ECO second round: hold,      GDS          -11.2    -27.8     +2.8   n/a   
       slew split by location
 r22   ECO third round (trial):     ECO route    +4.2     0.0       n/a    n/a       0      n/a        147,393
       macro clock, drivers
+r23   issue-rate mends, core       cts          -3.8     -6.8      +4.8   n/a       n/a    19,828     144,839
+      margin 0.54 um, ICGx5 gates
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
@@ -99,5 +103,6 @@ Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
 :doc:`r12_incremental_eco`, :doc:`r13_closure`, :doc:`r14_relief`,
 :doc:`r15_macro_clock`, :doc:`r16_read_select_fences`, :doc:`r17_second_screen`,
 :doc:`r18_reference_after_estimate`, :doc:`r19_r0_buffer_enable`,
-:doc:`r20_clock_masters`, :doc:`r21_abc_target`, :doc:`r22_function_faults`.
+:doc:`r20_clock_masters`, :doc:`r21_abc_target`, :doc:`r22_function_faults`,
+:doc:`r23_issue_mends`.
 The bench's issue-rate input and its bound: :doc:`issue_rate_bound`.
