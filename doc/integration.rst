@@ -306,6 +306,10 @@ every data port and ``scan_in``, ``scan_out`` all         ``scan_clk`` 5,000
 in shift mode
 ============================================= =========== ============ ============
 
+The functional SDC of the repository's head also gives ``scan_in`` and
+``scan_out`` the west edge's 530 ps against ``clk``. The committed views and
+their SDC come from run r22 and do not have that budget yet.
+
 The budgets hold only if the block's own port registers are clocked close to
 the mean. The limit is 5% of the period (58.8 ps) from the mean at every
 corner. The port registers of the core clock run on the ungated clock.
