@@ -136,7 +136,7 @@ committed.
 | `make place` | synthesis and the project's stages through detailed placement, each saving `build/flow/STAGE.odb` |
 | `make stitch scan-shift test-scan-shift` | scan chains by location on the placement, the shift simulation and its failing case |
 | `make cts route eco eco2 finish gds` | the back-end stages, each saving its database: clock tree, global and detailed routing (rows filled first), the ECO on the routed database, its second round on the first round's routed extraction (hold, then a buffer for each group of nearby loads on the nets that miss slew there, `flow/eco_split.tcl`, in `build/flow/eco2`), the final database, netlist and extraction, and the GDS |
-| `make eco3` | a third ECO round on the second round's routed layout, in `build/flow/eco3`, which `finish` does not take yet: later macro clocks where write inputs still miss setup and stronger drivers on the nets that miss slew on the second round's extraction (`flow/eco_trim.tcl`), hold at FF, and every net routed again |
+| `make eco3` | a third ECO round on the second round's routed layout, in `build/flow/eco3`, which `finish` does not take yet: later macro clocks where write inputs still miss setup and stronger drivers on the nets that miss slew on the second round's extraction (`flow/eco_trim.tcl`), hold at FF, and every net routed again; tried on r22's layout at commit 335c72e, outside CI |
 | `make preeco` | finishes and streams the routed database in `build/preeco`, a trial layout before the ECO, for `signoff run signoff/tcu.toml --only routing,drc,lvs -D layout=build/preeco --out build/signoff/preeco` |
 | `make handoff` | the views for the GPU top in `build/handoff` (database, GDS, netlists, SPEF, timing models of both modes at SS, TT and FF, abstract LEF, pin order, SDC), see doc/integration.rst; `make update-views` copies the committed ones in `views/` |
 | `make clock-slew` | clock slew at the register clock pins at TT on the tree stage's database (placement estimates), worst pin and count over 60 ps |
