@@ -35,7 +35,21 @@ placed       +6.7     0         n/a    18,354.0   132,440 +7.0
 stitched     +9.5     0         n/a    18,393.3   132,892 n/a
 tree, setup  -3.8     -6.8      n/a    n/a        131,780 -0.2
 tree, hold   n/a      n/a       +4.8   19,827.7   144,839 n/a
+global route -6.1     -26.4     n/a    n/a        n/a     -1.6
+detail route -50.8    -1,167.7  n/a    19,880.7   145,385 -56.5
 ============ ======== ========= ====== ========== ======= ================
+
+The detail route row is on the route stage's own extraction. Global routing
+ended with no overflow. The detailed router stopped at its iteration limit with
+29 markers (13 metal spacing, 8 end of line, 6 end-of-line keep-out, a corner
+spacing and a short), where r22's route stage reached none after 14
+iterations; its markers fell from 96,212 in the first iteration to 154 after
+the twelfth and stayed there for two more before falling to 29. The ECO
+rounds route every net again from its guides, so the route stage's markers
+are not the final layout's.
+
+.. image:: r23_routed.png
+   :alt: Run r23 after its route stage: macro columns at the west and east edges, signal wires between them
 
 Global placement starts 40 ps further behind than r22's, on the send stage's
 instruction registers and the operand sequencers' register lists, which the
@@ -48,6 +62,5 @@ clock slew at TT, with none of 20,921 register clock pins over 60 ps
 Not yet run
 -----------
 
-Global and detailed routing, the ECO rounds, the final layout, its GDS and
-views, and the sign-off. Until they run, every layout figure in the README is
-r22's.
+The ECO rounds, the final layout, its GDS and views, and the sign-off. Until
+they run, every layout figure in the README is r22's.

@@ -45,8 +45,9 @@ Its ECO rows have the sign-off's setup at SS and hold at FF on the final layout 
 round, the router's markers at the end of the round's route step, and the sign-off's cell
 area and placed cells. The third round's row, a trial without a final layout, has setup on
 its route step's own extraction and the flow's count of placed cells. Run r23's
-row has the tree stage's setup before and hold after its repair, and area and cells
-after it.
+first row has the tree stage's setup before and hold after its repair, and area and cells
+after it; its route row has setup on the route stage's extraction and the router's markers
+at its iteration limit.
 
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 Run   What changed                 Stage        WNS (ps) TNS (ps)  Hold   Overflow  DRC    Area (um2) Cells
@@ -94,6 +95,7 @@ r22   ECO third round (trial):     ECO route    +4.2     0.0       n/a    n/a   
       macro clock, drivers
 r23   issue-rate mends, core       cts          -3.8     -6.8      +4.8   n/a       n/a    19,828     144,839
       margin 0.54 um, ICGx5 gates
+r23   route stage                  detail route -50.8    -1,167.7  n/a    0         29     19,881     145,385
 ===== ============================ ============ ======== ========= ====== ========= ====== ========== ===========
 
 Records: :doc:`r1_first_synthesis`, :doc:`r2_first_placement`,
