@@ -57,9 +57,11 @@ write holds, a refill is requested in the cycle after the grant that empties a w
 first request of a branch target in the cycle after the transfer. The added cells (about 200
 um2) would have taken the starting utilization to 52.8% on the fixed outline, so the flow's core
 margin is 0.54 um instead of 1.08 um (52.36%). The functional SDC now gives the scan ports the
-west edge's budget, and the tree stage sizes the clock gates for clock slew. No layout of this
-RTL, margin, SDC and tree stage exists yet, so every layout and
-sign-off figure here is r22's, of RTL ce86946 with the old margin and SDC.
+west edge's budget, and the tree stage sizes the clock gates for clock slew. Run r23 lays them
+out (runs/r23_issue_mends.rst). It has reached its route stage so far (setup -50.8 ps on the
+route stage's extraction, 29 router markers, clock slew at most 36.5 ps at TT after the tree),
+so every final-layout and sign-off figure here is still r22's, of RTL ce86946 with the old
+margin and SDC.
 
 `signoff/pending` lists every miss with its figure and cause. The table says what has been
 measured and by which run and commit.
