@@ -80,7 +80,7 @@ measured and by which run and commit.
 | send and branch issue alongside | at least 1 per 1,000 cycles | 25 and 15 | bench `test=workload` |
 | slew | 320 ps at SS | 16 pins over at SS on r22's final layout (up to 327.6 ps), none at TT or FF; 41 after r22's first ECO round (up to 495 ps); 1,580 on r11's | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
 | SLVT share | at most 35% of cells | 1,220 of 147,217 cells (0.83%) on r22's final database, fillers and taps left out | r22 (RTL ce86946, flow d5177ec) |
-| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%); 52.36% with the issue-rate mends and a core margin of 0.54 um (floorplan stage only, no layout yet) | r9, r22 (ce86946), floorplan of e343de4 |
+| outline | height 1.4 times width, 52% starting utilization | 214.056 x 299.700 um (1.4001), 51.98%, fixed at RTL freeze; 52.48% with the RTL of DR-38 to DR-40 (within 0.5 of 52%); 52.36% with the issue-rate mends and a core margin of 0.54 um | r9, r22 (ce86946), r23 (e343de4) |
 | north-east keep-out | 12 x 12 um, no cells, macros or M1 to M5 routing | no cell or pin inside on the final database, and no M1 to M5 shape inside in the GDS (`make check-gds-keepout`) | r11 (916507a) |
 | layers | M1 to M7 only | derived seven-layer technology; routing on M2 to M7; no shape on M8, M9, V7 or V8 in the GDS (`make check-gds-layers`) | r11 (916507a) |
 | routing | no DRC marker | r22's final layout: the router ended the second ECO round's route with no marker after iteration 14, and the sign-off's routing, drc (132 of 660 windows) and lvs checks passed every item of their own; r11's final layout had 7,550 router markers and 403 deck markers | r22 (RTL ce86946, flow d5177ec), r11 (916507a) |
