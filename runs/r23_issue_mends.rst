@@ -58,6 +58,8 @@ split 109 gates into 1,325 clones, all ICGx5, and added 7,948 hold buffers
 (8,708 on r22). ``make clock-slew`` on its database reads at most 36.5 ps of
 clock slew at TT, with none of 20,921 register clock pins over 60 ps
 (placement estimates; r22's tree database read 121.2 ps and 3,257 pins).
+``make clock-arrivals`` at SS puts the gated registers' mean 4.5 ps after the
+ungated ones' and every port register within 22.2 ps of the mean.
 
 Not yet run
 -----------

@@ -6,12 +6,7 @@
 source scripts/corner_database.tcl
 set corner [read_corner_database]
 read_constraints $sdc_file
-set_layer_parasitics
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
-}
+read_corner_parasitics
 # read again with the wires in place, as the tree stage does
 read_constraints $sdc_file
 report_tns > /dev/null

@@ -17,3 +17,13 @@ proc read_corner_database {} {
     set ::clock_tree_built 1
     return $corner
 }
+
+# Wire parasitics: the extraction named by SPEF, or placement estimates
+proc read_corner_parasitics {} {
+    set_layer_parasitics
+    if {[info exists ::env(SPEF)]} {
+        read_spef $::env(SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
+}
