@@ -61,8 +61,29 @@ clock slew at TT, with none of 20,921 register clock pins over 60 ps
 ``make clock-arrivals`` at SS puts the gated registers' mean 4.5 ps after the
 ungated ones' and every port register within 22.2 ps of the mean.
 
+First ECO round
+---------------
+
+The ECO's steps before its route, on the route stage's extraction with new
+nets estimated (``build/flow/reports/figures.txt``):
+
+=============== ===================================== ==============================
+Step            Before                                After
+=============== ===================================== ==============================
+hold, FF        -32.1 ps, TNS -1,637.5 ps             -0.4 ps, 7,561 cells changed
+shift hold, FF  -50.8 ps                              +10.0 ps, 326 cells changed
+shift hold, SS  +17.9 ps                              +17.9 ps, no change
+setup, SS       -16.6 ps, TNS -308.8 ps, 328 slew     -27.2 ps, TNS -212.0 ps, 128
+                or capacitance misses                 misses, 67 cells changed
+=============== ===================================== ==============================
+
+The setup step again judges its new nets by estimates, which in r22 read half
+the routed resistance on long nets, so the second round's split step is
+needed as before.
+
 Not yet run
 -----------
 
-The ECO rounds, the final layout, its GDS and views, and the sign-off. Until
+The ECO's route step and second round, the final layout, its GDS and views,
+and the sign-off. Until
 they run, every layout figure in the README is r22's.
